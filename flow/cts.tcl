@@ -33,11 +33,16 @@ utl::info FLW 61 "[llength $disconnected] macro clock pins taken off core_clk"
 # root muxes at their functional clock pins
 # The placer pulls each mux towards scan_clk in the south-west corner, which
 # put 170 um of wire on the clk_core input. Each mux is moved next to its
-# functional pin and given the stronger drive.
+# functional pin, with its select inverter beside it.
 foreach {port net_name} {clk_core core_clk clk_cfg cfg_clk} {
   foreach iterm [[$block findNet $net_name] getITerms] {
     if {[$iterm isOutputSignal]} {
       set mux [$iterm getInst]
+    }
+  }
+  foreach iterm [[[$mux findITerm B2] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inverter [$iterm getInst]
     }
   }
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -49,14 +54,14 @@ foreach {port net_name} {clk_core core_clk clk_cfg cfg_clk} {
     set y [expr {[$core yMin] + $row_height}]
   }
   $mux setLocation [$pin_box xMin] $y
-  $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]
+  $inverter setLocation [$pin_box xMin] [expr {$y + $row_height}]
 }
 detailed_placement
 
 # tree
 # LVT buffers only, with the strongest at the root. Leaf clusters of up to
 # 40 flops and repeaters every 60 um keep the gated subtrees shallow. The
-# double-width rule goes on after repair, because repair_timing stops with
+# double-spacing rule goes on after repair, because repair_timing stops with
 # ODB-0445 on a tree that carries one.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60 \

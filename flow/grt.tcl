@@ -20,7 +20,7 @@ set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.1
 
 # Five congestion iterations: when they leave overflow, the router drops
-# the double-width rule on the clock nets that cause it (GRT-0273) and
+# the double-spacing rule on the clock nets that cause it (GRT-0273) and
 # starts again, and that cleared all overflow in a scratch run, where one
 # window clock net lost its rule. With the default fifty, the stage spent
 # more than 17 minutes in its tenth iteration and did not finish
@@ -32,8 +32,15 @@ report_stage 5_1_route_estimate
 
 # repair
 # Moved and added cells are routed again incrementally after each pass.
+# Case analysis holds scan_mode, so repair would leave its nets alone, and
+# in the first full pass the root mux select and scan clock inputs ended at
+# up to 584 ps of slew. The case is lifted for repair_design alone. The
+# margins cover the slew that detailed routing added over global routing
+# in that pass (405 against 288 ps on the worst data pin).
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
@@ -41,8 +48,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # Hold buffers are capped at 5% of the instances here. The clock stage
-# already spent its share, and more buffers only crowd the rows.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+# already spent its share, and more buffers only crowd the rows. The margin
+# is 20 ps, because detailed routing took up to 23 ps of hold slack from
+# global routing in the first full pass.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 

@@ -26,10 +26,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # macros
-# Their M4 pins take stacks from M9 on both sides of every M8 strap.
+# Their M4 pins take stacks from M9 on both sides of every M8 strap. The
+# stacks are two cuts wide as in the core: at the full 1.6 um strap width
+# their pads on M5 and M7 broke the deck's maximum width of 480 and 640 nm
+# (M7.W.2, 87 markers in the sampled windows of the first full pass).
 define_pdn_grid -name macros -macro -cells $macro_masters -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 2.0 -pitch 14.0 -offset 4.0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
