@@ -195,6 +195,7 @@ module sbm_admission
 
   // loop stage registers, one per bank
   logic [1:0]                l_valid;
+  logic [1:0]                l_may_write;
   logic [1:0]                l_arrival;
   logic [1:0]                l_depart;
   logic [1:0]                l_sweep;
@@ -249,7 +250,10 @@ module sbm_admission
 
   // Spill prediction for the head. The busy vector is updated a cycle after
   // each row write, so a head whose queue is in the loop or was written last
-  // cycle is taken as possibly spilling and possibly on-chip.
+  // cycle is taken as possibly spilling and possibly on-chip. An arrival that
+  // was issued as certainly on-chip writes nothing, so it does not count as in
+  // flight. Otherwise every segment of a queue streaming on-chip would be
+  // taken as a possible spill and would wait for the one before it.
   logic head_busy;
   logic head_in_flight;
   logic head_certain;
@@ -257,7 +261,7 @@ module sbm_admission
   logic must_spill;
 
   assign head_busy = busy[head_queue];
-  assign head_in_flight = (l_valid[head_bank] & (l_row[head_bank] == head_row))
+  assign head_in_flight = (l_may_write[head_bank] & (l_row[head_bank] == head_row))
                         | (f_valid[head_bank] & (f_row[head_bank] == head_row));
   assign head_certain = head_lossless & in_pressure & spill_enable;
   assign might_spill = head_busy | head_in_flight | head_certain;
@@ -322,8 +326,10 @@ module sbm_admission
     always_ff @(posedge clk) begin
       if (rst) begin
         l_valid[b] <= 1'b0;
+        l_may_write[b] <= 1'b0;
       end else begin
         l_valid[b] <= take_arrival[b] | take_depart[b] | take_sweep[b];
+        l_may_write[b] <= (take_arrival[b] & might_spill) | take_depart[b] | take_sweep[b];
       end
     end
 

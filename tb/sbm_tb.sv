@@ -927,6 +927,41 @@ module sbm_tb;
     end
   end
 
+  // Admission rate at the pins, counted from the first transfer after
+  // rate_window rises. A refusal is a cycle with seg_in_valid high and
+  // seg_in_ready low. It is close when it comes less than RATE_SPACING cycles
+  // after the previous refusal of the window.
+  localparam int RATE_CYCLES = 1500;
+  localparam int RATE_SPACING = 128;
+
+  bit          rate_window = 0;
+  bit          rate_started = 0;
+  int unsigned rate_cycles = 0;
+  int unsigned rate_accepted = 0;
+  int unsigned rate_refused = 0;
+  int unsigned rate_close = 0;
+  int unsigned rate_idle = 0;
+  longint      rate_last_refusal = 0;
+  longint      rate_nearest = 0;
+
+  always @(posedge clk_core) begin
+    if (rate_window && rate_cycles < RATE_CYCLES && (rate_started || (seg_in_valid && seg_in_ready))) begin
+      rate_started = 1;
+      rate_cycles++;
+      if (!seg_in_valid) begin
+        rate_idle++;
+      end else if (seg_in_ready) begin
+        rate_accepted++;
+      end else begin
+        if (rate_refused > 0 && (rate_nearest == 0 || cycle - rate_last_refusal < rate_nearest))
+          rate_nearest = cycle - rate_last_refusal;
+        if (rate_refused > 0 && cycle < rate_last_refusal + RATE_SPACING) rate_close++;
+        rate_refused++;
+        rate_last_refusal = cycle;
+      end
+    end
+  end
+
   // Sustained traffic, measured in three phases: all traffic spilling, a
   // backlog of blocks refetched with no input, and the merge with both paths
   // busy.
@@ -1600,6 +1635,98 @@ module sbm_tb;
     check_counters(0, 0, 0);
   endtask
 
+  // The source offers a segment of queues first_queue to last_queue in turn
+  // in every cycle, until RATE_CYCLES have been counted.
+  task automatic measure_rate(input string what, input int unsigned first_queue, input int unsigned last_queue);
+    longint start;
+
+    source_rate = 100;
+    queue_low = first_queue;
+    queue_high = last_queue;
+    queue_step = 1;
+    queue_random = 0;
+    queue_next = 0;
+    lossless_pct = 100;
+    deadline_low = 8000;
+    deadline_high = 8000;
+    sink_stop = 0;
+    sink_ready_pct = 100;
+    rate_started = 0;
+    rate_cycles = 0;
+    rate_accepted = 0;
+    rate_refused = 0;
+    rate_close = 0;
+    rate_idle = 0;
+    rate_nearest = 0;
+    rate_window = 1;
+    source_on = 1;
+    start = cycle;
+    while (rate_cycles < RATE_CYCLES && cycle < start + 4 * RATE_CYCLES) @(posedge clk_core);
+    rate_window = 0;
+    source_on = 0;
+    wait_sent(1000);
+
+    if (rate_cycles < RATE_CYCLES)
+      fail($sformatf("queue_rate %s: only %0d cycles counted from the first transfer", what, rate_cycles));
+    if (rate_idle > 0)
+      fail($sformatf("bench: queue_rate %s, the source left %0d of %0d cycles idle", what, rate_idle, rate_cycles));
+    $display("queue_rate: %s, %0d segments accepted in %0d cycles (%0.1f Gb/s), seg_in_ready low in %0d%s",
+             what, rate_accepted, rate_cycles, real'(rate_accepted) * SEG_BITS * 0.9375 / real'(rate_cycles), rate_refused,
+             rate_refused < 2 ? "" : $sformatf(", %0d of them within %0d cycles of the one before, nearest %0d apart",
+                                               rate_close, RATE_SPACING, rate_nearest));
+  endtask
+
+  // One queue at full rate on the on-chip path, two queues in turn, then one
+  // queue spilling, with segment out and AXI always ready.
+  //
+  // On the on-chip path the interface lets seg_in_ready fall only while the
+  // departure FIFO is full, and for one cycle after 128 cycles in which
+  // arrivals kept the sweep out of its bank. Departures need delivered DRAM
+  // blocks, and none are written in the first two phases. With every arrival
+  // in bank 0, refusals must therefore be at least 128 cycles apart. With
+  // queues 6 and 7 in turn each bank is free every other cycle, so there must
+  // be none. Spilled segments pass staging at one per two cycles, and the
+  // third phase is held to the spill_pct limit of 49.5 per 100 cycles.
+  task automatic test_queue_rate();
+    int unsigned writes;
+    int unsigned spilled;
+
+    start_up();
+    enable_spill(REGION_A);
+    pressure_mode = PRESSURE_LOW;
+    wait_cycles(20);
+    writes = writes_seen;
+    spilled = spilled_out_count;
+
+    // one queue on chip
+    measure_rate("queue 6 on chip", 6, 6);
+    if (rate_close > 0)
+      fail($sformatf("queue_rate: queue 6 on chip, %0d of %0d cycles accepted, seg_in_ready low in %0d cycles, %0d of them within %0d cycles of the one before",
+                     rate_accepted, rate_cycles, rate_refused, rate_close, RATE_SPACING));
+    wait_drained(2000, "queue_rate one queue on chip");
+
+    // two queues in turn, one in each bank
+    measure_rate("queues 6 and 7 in turn on chip", 6, 7);
+    if (rate_refused > 0)
+      fail($sformatf("queue_rate: queues 6 and 7 in turn on chip, %0d of %0d cycles accepted, seg_in_ready low in %0d cycles",
+                     rate_accepted, rate_cycles, rate_refused));
+    wait_drained(2000, "queue_rate two queues on chip");
+    if (writes_seen != writes || spilled_out_count != spilled)
+      fail($sformatf("queue_rate: %0d DRAM writes and %0d spilled segments out with pressure low and no queue spilling",
+                     writes_seen - writes, spilled_out_count - spilled));
+
+    // one queue spilling
+    pressure_mode = PRESSURE_HIGH;
+    wait_cycles(20);
+    measure_rate("queue 6 spilling", 6, 6);
+    if (rate_accepted * 1000 < 495 * rate_cycles)
+      fail($sformatf("queue_rate: queue 6 spilling, %0d segments accepted in %0d cycles, below 49.5 per 100",
+                     rate_accepted, rate_cycles));
+
+    drain(20000);
+    check_counters(0, 0, 0);
+  endtask
+
   // Every DRAM slot in use. With segment out stopped, 17 full blocks take the
   // landing slots and the pick register first, so the merge pipeline frees
   // none of them. One-segment blocks, closed by the sweep, take the other 495
@@ -2066,7 +2193,11 @@ module sbm_tb;
       "sweep": test_sweep();
       "order_stall": test_order_stall();
       "deadline_wrap": test_deadline_wrap();
-      "one_queue": test_one_queue();
+      "one_queue": begin
+        test_one_queue();
+        test_queue_rate();
+      end
+      "queue_rate": test_queue_rate();
       "commits": test_commits();
       "flags": test_flags();
       "sweep_starve": test_sweep_starve();
