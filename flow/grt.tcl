@@ -52,6 +52,27 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # is 20 ps, because detailed routing took up to 23 ps of hold slack from
 # global routing in the first full pass.
 repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+
+# Scan shift hold
+# The functional constraints hold scan_en at 0, so the paths into SI pins
+# are never timed above, and in the first full pass four of them missed
+# hold in shift mode by up to 17.8 ps at SS. With the case lifted, every
+# scan flop's SI path is timed in the functional clocks. Downstream of the
+# root muxes these are the trees that scan_clk drives in shift mode, and
+# every chain stays on one root, so the checks are those of shift mode.
+# In shift mode the tester's budget on every port counts from the mean
+# arrival of scan_clk at the registers, which the clk_core tree dominates.
+# The register port outputs and scan_out[0] leave from the clk_cfg tree,
+# so they also get that reference here: their shift hold missed by up to
+# 163 ps in the first full pass. The added delays are for this pass only,
+# since the next stage reads the functional constraints again.
+unset_case_analysis [get_ports scan_en]
+set shift_reference [at_mean_arrival clk_core]
+set shift_outputs [concat [get_ports -filter "direction == output" cfg_*] [get_ports {scan_out[0]}]]
+set_output_delay {*}$shift_reference -min 0 -add_delay $shift_outputs
+repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+report_stage 5_1_shift_hold
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
