@@ -54,3 +54,22 @@ set_input_delay {*}$tester -max 3000 $functional_inputs
 set_input_delay {*}$tester -min 0 $functional_inputs
 set_output_delay {*}$tester -max 3000 $functional_outputs
 set_output_delay {*}$tester -min 0 $functional_outputs
+
+# register port crossings
+# In shift mode scan_clk drives both trees, so the crossings between the
+# clk_cfg and clk_core registers become paths of one clock, with the two
+# trees' latencies apart. Their D pins only matter in functional mode: with
+# SE at 1 every scan flop loads SI, and the SDFH hold check on D, which has
+# no SE condition, is the only check left on them. The hold check is taken
+# off exactly those D pins. scripts/shift_exception.tcl proves on the final
+# database that each pin below belongs to a scan flop whose SE is 1 in this
+# mode and whose next state then follows SI and never D (make check-shift).
+set shift_crossing_launch [get_cells {u_cfg_port.held_req* u_cfg_port.held_write* u_cfg_port.held_addr*
+  u_cfg_port.held_wdata* u_regs.ack$* u_regs.ack_rdata*}]
+set shift_crossing_d_pins {}
+foreach pin [get_fanout -flat -endpoints_only -from [get_pins -of_objects $shift_crossing_launch -filter "direction == output"]] {
+  if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "D"} {
+    lappend shift_crossing_d_pins $pin
+  }
+}
+set_false_path -hold -from $shift_crossing_launch -to $shift_crossing_d_pins

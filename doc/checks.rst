@@ -4,12 +4,12 @@ Farsund-SBM own checks
 
 The ``signoff`` command judges function, timing, layout and the physical
 decks. A few targets of the block are outside what it measures, so we keep
-five short scripts of our own in ``scripts/``. Each writes its work to
+six short scripts of our own in ``scripts/``. Each writes its work to
 ``build/checks/``, ends with a line ``NAME: PASS`` or ``NAME: FAIL: reason``
 and exits with a non-zero status on any failure. A missing tool, file or
 report line, a crash or a time-out is a failure, never a pass.
 
-The make rules are in ``scripts/checks.mk``. ``make checks`` runs all five on
+The make rules are in ``scripts/checks.mk``. ``make checks`` runs all six on
 the final database (``CHECK_DB``, by default
 ``build/flow/results/6_final.odb``), and ``make checks-bad`` runs each one on
 its bad input under ``tests/cases/`` and passes only when the check fails
@@ -43,6 +43,11 @@ there for the expected reason.
      - every chain shifts a pattern through exactly its length; no flop
        without scan but the reset synchronizers' first stages
      - ``scan_chain_bypass.tcl``, ``scan_unscanned_flop.tcl``
+   * - ``check-shift``
+     - ``scripts/shift_exception.tcl``
+     - every D pin under the shift-mode hold exception belongs to a scan
+       flop that loads SI, never D, in shift mode
+     - ``shift_enable_free.tcl``, ``shift_next_state_d.tcl``
 
 Four-state reset check
 ======================
@@ -226,3 +231,29 @@ the report. ``make check-scan-bad`` runs it and expects chain 5 to fail.
 The bad input ``tests/cases/scan_unscanned_flop.tcl`` adds a plain
 DFFHQNx1 that is on no chain; ``make check-scan-unscanned-bad`` expects the
 check to name it and fail.
+
+Shift-mode hold exception
+=========================
+
+In shift mode ``scan_clk`` drives both clock trees, so the register port
+crossings between clk_cfg and clk_core registers become paths of one clock
+whose ends sit on trees of different latency. The SDFH hold check on D has
+no SE condition, so these paths are timed even though every flop loads SI.
+``constraints/shift.sdc`` takes the hold check off the D pins that the
+crossing registers reach (``shift_crossing_d_pins``, from the launching
+cells in ``shift_crossing_launch``) and nothing else.
+
+``scripts/shift_exception.tcl`` reads the database and the shift
+constraints in OpenROAD and proves the exception pin by pin. Each pin must
+be a D pin of a cell with an SE pin, SE must be the constant 1 under the
+mode's case analysis, and the cell's ``next_state`` function from the SS
+Liberty files must follow SI and ignore D when SE is 1. The run ends with
+``SHIFT PASS`` and the number of pins and launching cells, or with
+``SHIFT FAIL`` and the first pin or cell that breaks the argument.
+
+Run ``make check-shift``. ``make check-shift-bad`` runs it twice on bad
+inputs that ``CHECK_EDIT`` sources after the constraints:
+``tests/cases/shift_enable_free.tcl`` lifts the case analysis on
+``scan_en``, so SE is no longer constant, and
+``tests/cases/shift_next_state_d.tcl`` gives the scan flop a next state that
+keeps following D.

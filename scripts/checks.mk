@@ -10,11 +10,13 @@ SCAN_CHAINS ?= build/flow/reports/scan_chains_leaf.txt
 OPENROAD_PYTHON ?= openroad -python -no_init
 
 .PHONY: checks checks-bad check-xstate check-xstate-bad check-clock check-clock-sample check-clock-bad \
-  check-hold check-hold-bad check-vt check-vt-bad check-scan check-scan-bad check-scan-unscanned-bad
+  check-hold check-hold-bad check-vt check-vt-bad check-scan check-scan-bad check-scan-unscanned-bad \
+  check-shift check-shift-bad
 
-checks: check-xstate check-clock check-hold check-vt check-scan
+checks: check-xstate check-clock check-hold check-vt check-scan check-shift
 
-checks-bad: check-xstate-bad check-clock-bad check-hold-bad check-vt-bad check-scan-bad check-scan-unscanned-bad
+checks-bad: check-xstate-bad check-clock-bad check-hold-bad check-vt-bad check-scan-bad check-scan-unscanned-bad \
+  check-shift-bad
 
 # $(call expect_failure,NAME,TEXT,COMMAND): COMMAND must fail and print TEXT,
 # so a bad input is rejected for its own fault and not for a broken setup.
@@ -75,3 +77,17 @@ check-scan-unscanned-bad:
 	@$(call expect_failure,scan-unscanned-bad,outside the reset synchronizers: .u_spill.unscanned_flop,\
 	  scripts/scan_shift_sim $(SCAN_SOURCE) --chains $(SCAN_CHAINS) --edit tests/cases/scan_unscanned_flop.tcl \
 	    --work $(CHECK_WORK)/scan-unscanned-bad)
+
+# shift-mode hold exception on the register port crossings
+SHIFT_PROOF = CHECK_DB=$(CHECK_DB) SHIFT_SDC=constraints/shift.sdc openroad -exit -no_init scripts/shift_exception.tcl
+
+check-shift:
+	@mkdir -p $(CHECK_WORK) && status=0 && $(SHIFT_PROOF) > $(CHECK_WORK)/shift.log 2>&1 || status=1; \
+	grep '^SHIFT' $(CHECK_WORK)/shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SHIFT PASS' $(CHECK_WORK)/shift.log; then \
+	  tail -n 20 $(CHECK_WORK)/shift.log; echo "check-shift: failed"; exit 1; fi
+
+check-shift-bad:
+	@$(call expect_failure,shift-enable-bad,SE is X in shift mode,CHECK_EDIT=tests/cases/shift_enable_free.tcl $(SHIFT_PROOF))
+	@$(call expect_failure,shift-next-state-bad,depends on D or ignores SI,\
+	  CHECK_EDIT=tests/cases/shift_next_state_d.tcl $(SHIFT_PROOF))
