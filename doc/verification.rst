@@ -55,7 +55,8 @@ on clk_cfg.
        range, with deadlines over the whole range
    * - one_queue
      - one queue with more blocks than landing slots, and beat-by-beat
-       interleaved R against a continuous merge
+       interleaved R against a continuous merge, then the admission rate
+       (one queue on chip, two queues in turn, one queue spilling)
    * - commits
      - 64 blocks filling together, 64 sweep closes in a row, a close with
        awready low for 100 cycles, every slot in use, B in the cycle after
@@ -133,6 +134,42 @@ one segment fewer with segment out stopped (10 instead of 11), and segment
 out shows a gap of one cycle after it restarts. The order_stall run catches
 that gap.
 
+Admission rate
+==============
+
+After its own traffic, the one_queue run resets the block and offers a
+segment in every cycle for 1,500 cycles, with segment out and AXI always
+ready. On the on-chip path ``seg_in_ready`` may fall only while the
+departure FIFO is full, and for one cycle after 128 cycles in which arrivals
+kept the sweep out of its bank. With one queue, refusals must therefore be
+at least 128 cycles apart, and with queues 6 and 7 in turn (one in each
+bank) there must be none. Spilled segments pass staging at one in two
+cycles, so one spilling queue must reach the spill_pct limit of 49.5 per
+100 cycles.
+
+The check was added because admission took one queue's back-to-back
+on-chip segments at only two in three cycles: an arrival counted as a row
+write in flight even when it was issued as certainly on-chip, so the next
+segment of its queue waited as a possible spill. The run failed on that
+RTL and passes since the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - before the fix
+     - after the fix
+   * - queue 6 on chip
+     - 1,000 of 1,500 cycles (320.0 Gb/s), 499 refusals closer than 128
+       cycles
+     - 1,489 of 1,500 (476.5 Gb/s), 11 refusals, nearest 130 apart
+   * - queues 6 and 7 in turn
+     - 1,500 of 1,500
+     - 1,500 of 1,500
+   * - queue 6 spilling
+     - 752 of 1,500 (50.1 per 100)
+     - 752 of 1,500
+
 Weaknesses
 ==========
 
@@ -141,14 +178,6 @@ Weaknesses
   covers that separately (see the project's own checks).
 - The deadline order of refetch is checked in one directed scenario, not on
   every read.
-- Admission takes back-to-back on-chip segments of one queue at two in three
-  cycles. With the bench's source on one queue at full rate, 1,332 segments
-  were accepted in 2,000 cycles (320 Gb/s, below the 400 Gb/s port rate),
-  against 2,000 with two queues in turn. The requirements ask for a
-  one-cycle occupancy update so that back-to-back segments of one queue
-  see it, so this is taken as an open fault of the frozen RTL. It was
-  measured with a scratch copy of the bench; no run checks it yet, and the
-  on-chip restart check spreads its segments over 16 queues.
 - With twelve trackers, a stray R beat on ID 0 was once delivered as a
   segment, although no read was outstanding on that ID at the pins. It was
   not seen again at eight trackers over eight seeds, and the cause was not
