@@ -50,13 +50,17 @@ block is not signed off.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0431464 (rtl/, models/ and design.json have not
-changed since). On the final netlist of the first full pass, size,
-structure, equivalence and the proof against the RTL pass. A bench
-measurement after the freeze found that one queue's back-to-back on-chip
-segments are taken at two in three cycles, which is the first reason for an
-RTL change (doc/verification.rst, section Weaknesses). Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 0431464 for the first full pass. Two changes
+followed, each for a reason that a run gave:
+
+| commit | change | reason |
+|---|---|---|
+| 9804aca | the root clock muxes are kit cells (INVx2 and AO22x2) | first full pass, electrical: the synthesized muxes shared their select logic in generic gates, whose nets reached 584 ps of slew |
+| 3a9dda1 | admission takes one queue's on-chip segments every cycle | bench measurement, then the admission rate phase of the one_queue run: 1,000 of 1,500 cycles accepted (document Verification, section Admission rate) |
+
+The RTL (rtl/, models/ and design.json) is frozen again at commit 3a9dda1,
+which the second full pass builds. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Status
 
@@ -76,9 +80,6 @@ Clock tree experiments). The supply via stacks are two cuts wide and the
 clock rule keeps double spacing at the default width, both because the
 first detailed route could not clear the shapes of the wider versions
 (specification, sections Power grid and Clock tree and skew schedule).
-Admission takes back-to-back on-chip segments of one queue at two in three
-cycles, which the requirements do not allow. It was found after the RTL
-freeze and is listed as an open fault in doc/verification.rst.
 
 The design is more than twice the planned size, because the architecture's
 512-bit storage (landing write queues, port register slices, staging
