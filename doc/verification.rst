@@ -107,7 +107,7 @@ depending on the load of the machine.
      - 269.8
    * - mutants caught, all logic
      - 26 of 30
-     - 28 of 30
+     - 27 of 30
    * - mutants caught, control logic
      - 14 of 20
      - 20 of 20
@@ -116,13 +116,20 @@ depending on the load of the machine.
      - 99.79%
    * - branch coverage
      - 90%
-     - 99.49%
+     - 99.74%
 
-Two mutants survive, and neither can be seen at the ports, as far as we
-could find. The pressure register's reset value inverted makes pressure read
-1 in the first cycle after reset, while segment in is still closed for the
-clear pass. A landed block falsely marked overdue only changes the choice
-between queues, whose order the interface leaves free.
+The figures are from ``signoff run`` with ``--only
+lock,design,bench,coverage,mutants`` on commit 3a9dda1. Three mutants
+survive, and none can be seen at the ports, as far as we could find. The
+pressure register's reset value inverted makes pressure read 1 in the first
+cycle after reset, while segment in is still closed for the clear pass. A
+landing slot's overdue check taken as valid for an empty slot
+(``check_valid`` stuck at 1) only marks a block overdue, which changes the
+choice between queues, whose order the interface leaves free. The third
+ties the select input of a root clock mux's inverter to 0. In functional
+mode ``scan_mode`` is 0, so nothing changes. In scan mode the mux then
+passes both clocks, and since the functional clock inputs are held in a
+scan test, no bench run can show it. The bench never sets ``scan_mode``.
 
 Two control mutants survived earlier runs and are now caught. The first
 stops the busy bit of queue 171 from ever being updated, so
