@@ -130,7 +130,7 @@ grt: cts
 # detailed route and antennas
 # Detailed routing is the longest stage, so it gets more threads, again a
 # fixed count so that it repeats.
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 14
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp flow/corners.tcl flow/route.tcl constraints/func.sdc
 ROUTE_DB = $(FLOW_RESULTS)/5_2_route.odb
 
