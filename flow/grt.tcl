@@ -47,6 +47,12 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Hold is repaired on placement parasitics. On global-route parasitics every
+# inserted buffer routed its nets again at once, and the hold pass of the
+# second full pass was still going after an hour. The nets of the new
+# buffers are routed together at the end of the block.
+estimate_parasitics -placement
 # Hold buffers are capped at 5% of the instances here. The clock stage
 # already spent its share, and more buffers only crowd the rows. The margin
 # is 20 ps, because detailed routing took up to 23 ps of hold slack from
