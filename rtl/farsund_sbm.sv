@@ -284,6 +284,23 @@ module farsund_sbm
     .out_data ({axi_araddr, axi_arid, axi_arlen})
   );
 
+  // AR handshake at the pins. The R stage is one flop deep too, so the first
+  // beat of a read reaches the trackers after its tracker has seen this.
+  logic                    ar_taken;
+  logic [TRACKER_BITS-1:0] ar_taken_id;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      ar_taken <= 1'b0;
+    end else begin
+      ar_taken <= axi_arvalid & axi_arready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    ar_taken_id <= axi_arid;
+  end
+
   sbm_port_stage #(.WIDTH(R_BITS)) u_axi_r (
     .clk      (core_clk),
     .rst      (core_rst),
@@ -452,6 +469,8 @@ module farsund_sbm
     .ar_addr      (ar_addr),
     .ar_id        (ar_id),
     .ar_len       (ar_len),
+    .ar_taken     (ar_taken),
+    .ar_taken_id  (ar_taken_id),
     .r_valid      (r_valid),
     .r_ready      (r_ready),
     .r_data       (r_data),

@@ -25,6 +25,8 @@ module sbm_refetch
   output logic [ADDR_BITS-1:0]     ar_addr,
   output logic [TRACKER_BITS-1:0]  ar_id,
   output logic [7:0]               ar_len,
+  input  logic                     ar_taken,
+  input  logic [TRACKER_BITS-1:0]  ar_taken_id,
 
   input  logic                     r_valid,
   output logic                     r_ready,
@@ -159,6 +161,7 @@ module sbm_refetch
       .start_last (5'(pick_count - 1'b1)),
       .start_land (free_slot),
       .grant      (ar_load && ar_winner == TRACKER_BITS'(t)),
+      .accepted   (ar_taken && ar_taken_id == TRACKER_BITS'(t)),
       .beat       (beat_take && r_id == TRACKER_BITS'(t) && tracker_outstanding[t]),
       .busy       (tracker_busy[t]),
       .request    (tracker_request[t]),

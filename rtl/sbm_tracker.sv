@@ -10,6 +10,7 @@ module sbm_tracker
   input  logic [4:0]           start_last,
   input  logic [LAND_BITS-1:0] start_land,
   input  logic                 grant,
+  input  logic                 accepted,
   input  logic                 beat,
   output logic                 busy,
   output logic                 request,
@@ -21,10 +22,13 @@ module sbm_tracker
 );
 
   logic issued;
+  logic taken;
   logic last_beat;
 
+  // A beat counts only once the AR has left the pins. Until then a beat on
+  // this ID is stray, so it is dropped rather than written to the landing slot.
   assign request = busy & ~issued;
-  assign outstanding = busy & issued;
+  assign outstanding = busy & taken;
   assign last_beat = beat_index == last_index;
 
   // state
@@ -32,14 +36,19 @@ module sbm_tracker
     if (rst) begin
       busy <= 1'b0;
       issued <= 1'b0;
+      taken <= 1'b0;
       beat_index <= '0;
     end else if (start) begin
       busy <= 1'b1;
       issued <= 1'b0;
+      taken <= 1'b0;
       beat_index <= '0;
     end else begin
       if (grant) begin
         issued <= 1'b1;
+      end
+      if (accepted) begin
+        taken <= 1'b1;
       end
       if (beat) begin
         beat_index <= beat_index + 5'd1;
@@ -47,6 +56,7 @@ module sbm_tracker
       if (beat && last_beat) begin
         busy <= 1'b0;
         issued <= 1'b0;
+        taken <= 1'b0;
       end
     end
   end
