@@ -41,7 +41,8 @@ on clk_cfg.
        handshake, with an access right after it
    * - registers
      - the register map, read-back of both values of every writable bit,
-       error responses, stray R and B
+       error responses, stray B, stray R on idle IDs, and eight stray R
+       beats on the ID of an AR that waits for ``axi_arready``
    * - sweep
      - closes by horizon, by deadline and with pressure low, and a sweep
        visit racing an arrival of the same row
@@ -185,13 +186,35 @@ Weaknesses
   covers that separately (see the project's own checks).
 - The deadline order of refetch is checked in one directed scenario, not on
   every read.
-- With twelve trackers, a stray R beat on ID 0 was once delivered as a
-  segment, although no read was outstanding on that ID at the pins. It was
-  not seen again at eight trackers over eight seeds, and the cause was not
-  found. One explanation that fits is a stray beat arriving in the few
-  cycles between a tracker's AR grant and the AR leaving the pins, which
-  the tracker would take as its own data. The bench now aims one stray beat
-  at the lowest idle ID in every run.
+- The RTL of this commit takes a stray R beat as data when its ID belongs to
+  an AR that the block has presented but the DRAM has not yet accepted. A
+  tracker counts beats from the cycle its AR is granted inside the block,
+  not from the AR handshake at the pins, so the stray beat lands as the
+  first segment of the block and every real beat lands one place late. That
+  fits the stray beat on ID 0 that was once delivered as a segment with
+  twelve trackers. The registers run now aims eight stray beats at such IDs. Once
+  the block presents an AR, the DRAM model holds ``axi_arready`` low, sends
+  one beat on that ARID 0 to 24 cycles later and keeps ``axi_arready`` low
+  for 4 to 40 cycles after the beat. On every other aim the AR also waits
+  until STRAY_R has been read, and the count must already include the beat.
+  The scoreboard then checks the block that the real read on that ID
+  delivers. The run fails on this RTL and passes with trackers that count
+  beats only after the AR handshake at the pins. With that fix all twelve
+  runs pass, and coverage is 99.79% of lines and 99.74% of branches.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - RTL
+       - registers run
+     * - this commit
+       - ``BENCH FAIL cycle 16857: register 09 reads 00000004, expected
+         00000005 (mask 0000ffff)``, then segments of queues 42, 13, 1 and 3
+         left with the stray data
+     * - trackers counting from the AR handshake
+       - ``registers: 293 B and 157 R error responses, 3 stray B, 12 stray R
+         (8 on an ID whose AR waited)``, then ``BENCH PASS``
+
 - Gate-level simulation (signoff's gatesim, all twelve runs from three
   random starts and from all ones) passed on the synthesized netlist and on
   a provisional netlist written from the globally routed database (run

@@ -1209,6 +1209,43 @@ module sbm_tb;
     check_counters(0, 0, 0);
   endtask
 
+  // A read is outstanding only once its AR has been accepted at the pins, so an
+  // R beat on the ID of an AR that still waits for arready is stray. Each aim
+  // holds arready low once an AR is presented and sends one stray beat on its
+  // ID. Every other aim keeps the AR waiting until STRAY_R has been read, so
+  // the count is seen to rise before the real read is issued. The scoreboard
+  // catches the stray data if it is taken into the block.
+  task automatic aim_stray_beats(input int unsigned aims);
+    longint start;
+    int unsigned expected;
+
+    for (int unsigned aim = 0; aim < aims; aim++) begin
+      u_dram.aimed_hold = aim % 2 == 0;
+      u_dram.aimed_r_wanted = 1;
+      start = cycle;
+      while (u_dram.aimed_phase != 4 && cycle < start + 20000) @(posedge clk_core);
+      if (u_dram.aimed_phase != 4) begin
+        fail($sformatf("bench: stray beat %0d found no waiting AR in %0d cycles", aim, cycle - start));
+        u_dram.aimed_hold = 0;
+        u_dram.aimed_r_wanted = 0;
+        return;
+      end
+
+      if (u_dram.aimed_hold) begin
+        expected = u_dram.stray_r_sent + u_dram.aimed_r_sent;
+        reg_expect(REG_STRAY_R, expected, 32'hFFFF);
+        if (!axi_arvalid || axi_arready || axi_arid != u_dram.aimed_id[TRACKER_BITS-1:0])
+          fail($sformatf("bench: AR on ID %0d no longer waiting after the STRAY_R read", u_dram.aimed_id));
+        u_dram.aimed_hold = 0;
+      end
+
+      start = cycle;
+      while (u_dram.aimed_phase != 0 && cycle < start + 2000) @(posedge clk_core);
+      if (u_dram.aimed_phase != 0) fail($sformatf("bench: AR on ID %0d not taken after stray beat %0d", u_dram.aimed_id, aim));
+      wait_cycles(pick(20, 400));
+    end
+  endtask
+
   // The register map, then error responses and stray responses in traffic.
   task automatic test_registers();
     logic [31:0] first;
@@ -1217,6 +1254,7 @@ module sbm_tb;
     int unsigned elapsed;
     int unsigned stray_b;
     int unsigned stray_r;
+    int unsigned aims = 8;
     longint start;
     logic [7:0] unmapped [$] = '{8'h07, 8'h0C, 8'h0F, 8'h10, 8'h80, 8'hFF};
     logic [31:0] patterns [$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
@@ -1293,13 +1331,15 @@ module sbm_tb;
     wait_cycles(1000);
     traffic_mixed();
     wait_cycles(2000);
+    aim_stray_beats(aims);
     drain(30000);
     stray_b = u_dram.stray_b_sent;
-    stray_r = u_dram.stray_r_sent;
-    if (stray_b != 3 || stray_r != 4)
+    stray_r = u_dram.stray_r_sent + u_dram.aimed_r_sent;
+    if (stray_b != 3 || stray_r != 4 + aims)
       fail($sformatf("bench: injected %0d stray B and %0d stray R beats", stray_b, stray_r));
     check_counters(stray_b, stray_r, u_dram.b_errors + u_dram.r_errors);
-    $display("registers: %0d B and %0d R error responses, %0d stray B, %0d stray R", u_dram.b_errors, u_dram.r_errors, stray_b, stray_r);
+    $display("registers: %0d B and %0d R error responses, %0d stray B, %0d stray R (%0d on an ID whose AR waited)",
+             u_dram.b_errors, u_dram.r_errors, stray_b, stray_r, u_dram.aimed_r_sent);
 
     // counters clear on any write
     reg_write(REG_STRAY_B, 32'h1234);

@@ -60,6 +60,11 @@ module sbm_tb_dram
   int unsigned r_error_every = 0;
   int unsigned stray_b_wanted = 0;
   int unsigned stray_r_wanted = 0;
+  int unsigned aimed_r_wanted = 0;
+  int unsigned aimed_delay_max = 24;
+  int unsigned aimed_hold_min = 4;
+  int unsigned aimed_hold_max = 40;
+  bit          aimed_hold = 0;
 
   // results
   int unsigned writes_done = 0;
@@ -68,6 +73,7 @@ module sbm_tb_dram
   int unsigned r_errors = 0;
   int unsigned stray_b_sent = 0;
   int unsigned stray_r_sent = 0;
+  int unsigned aimed_r_sent = 0;
   int unsigned beats_done = 0;
   int unsigned reads_done = 0;
   longint unsigned round_trip_sum = 0;
@@ -110,6 +116,10 @@ module sbm_tb_dram
   int unsigned     stray_b_phase = 0;
   int unsigned     stray_r_phase = 0;
   int unsigned     stray_r_id = 0;
+  int unsigned     aimed_phase = 0;
+  int unsigned     aimed_timer = 0;
+  int unsigned     aimed_id = 0;
+  longint unsigned aimed_since = 0;
   int unsigned     b_count = 0;
   int unsigned     r_count = 0;
 
@@ -135,6 +145,7 @@ module sbm_tb_dram
     reads_active = 0;
     stray_b_phase = 0;
     stray_r_phase = 0;
+    aimed_phase = 0;
   endfunction
 
   initial begin
@@ -405,13 +416,20 @@ module sbm_tb_dram
       wready <= w_allowed && chance(w_ready_pct);
 
       // read requests
-      if (arvalid && arready) start_read(araddr, arid, arlen);
+      if (arvalid && arready) begin
+        start_read(araddr, arid, arlen);
+        if (aimed_phase == 5) aimed_phase = 0;
+      end
 
       // read data
       r_busy = rvalid;
       if (rvalid && rready) begin
         r_busy = 0;
-        if (beat_stray) begin
+        if (beat_stray && aimed_phase == 3) begin
+          aimed_r_sent++;
+          aimed_timer = pick(aimed_hold_min, aimed_hold_max);
+          aimed_phase = 4;
+        end else if (beat_stray) begin
           stray_r_sent++;
           stray_r_phase = 3;
         end else begin
@@ -444,6 +462,16 @@ module sbm_tb_dram
           stray_r_phase = 2;
         end else if (stray_r_phase == 1) begin
           stray_r_phase = 0;
+        end else if (aimed_phase == 2 && aimed_timer == 0) begin
+          rvalid <= 1;
+          rid <= aimed_id[TRACKER_BITS-1:0];
+          rdata <= {(SEG_BITS / 32){32'hA5A5_0000 + aimed_id}};
+          rresp <= OKAY;
+          rlast <= 1;
+          r_stray <= 1;
+          $display("note: stray R beat on ID %0d at cycle %0d, its AR waiting since cycle %0d", aimed_id, cycle, aimed_since);
+          beat_stray = 1;
+          aimed_phase = 3;
         end else if (!chance(r_gap_pct)) begin
           chosen = choose_beat();
           if (chosen >= 0) begin
@@ -466,7 +494,7 @@ module sbm_tb_dram
       // Stray beats go alternately to the highest ID, which no tracker uses,
       // and to the lowest tracker ID with no read outstanding. AR is held off
       // until such a tracker is idle.
-      if (stray_r_phase == 0 && stray_r_wanted > 0 && !arready) begin
+      if (stray_r_phase == 0 && stray_r_wanted > 0 && !arready && aimed_phase == 0) begin
         stray_r_id = IDS;
         if (stray_r_wanted % 2 == 1) begin
           stray_r_id = IDS - 1;
@@ -479,7 +507,36 @@ module sbm_tb_dram
           stray_r_phase = 1;
         end
       end
-      ar_allowed = !ar_stop && stray_r_phase == 0 && stray_r_wanted == 0;
+
+      // Aimed stray beats. AR is held off until the design presents one, and
+      // the stray beat goes out on that ARID while the AR waits. AR stays held
+      // off for a few cycles after the beat and for as long as aimed_hold is
+      // set, then the AR is let through before the next aim.
+      case (aimed_phase)
+        0: if (aimed_r_wanted > 0 && stray_r_phase == 0 && stray_r_wanted == 0) aimed_phase = 1;
+        1: begin
+          if (aimed_r_wanted == 0) begin
+            aimed_phase = 0;
+          end else if (arvalid && !arready && arid < TRACKERS && !read_active[arid]) begin
+            aimed_id = arid;
+            aimed_since = cycle;
+            aimed_timer = pick(0, aimed_delay_max);
+            aimed_phase = 2;
+          end
+        end
+        2: if (aimed_timer > 0) aimed_timer--;
+        4: begin
+          if (aimed_timer > 0) begin
+            aimed_timer--;
+          end else if (!aimed_hold) begin
+            if (aimed_r_wanted > 0) aimed_r_wanted--;
+            aimed_phase = 5;
+          end
+        end
+        default: ;
+      endcase
+
+      ar_allowed = !ar_stop && stray_r_phase == 0 && stray_r_wanted == 0 && (aimed_phase == 0 || aimed_phase == 5);
       arready <= ar_allowed && chance(ar_ready_pct);
     end
   end
