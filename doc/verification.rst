@@ -41,8 +41,10 @@ on clk_cfg.
        handshake, with an access right after it
    * - registers
      - the register map, read-back of both values of every writable bit,
-       error responses, stray B, stray R on idle IDs, and eight stray R
-       beats on the ID of an AR that waits for ``axi_arready``
+       error responses, stray B, eight stray R beats on ID 15 and one on
+       each tracker ID 0 to 7 while that ID has no read outstanding (IDs 0
+       to 3 in traffic, 4 to 7 idle), and eight stray R beats on the ID of
+       an AR that waits for ``axi_arready``
    * - sweep
      - closes by horizon, by deadline and with pressure low, and a sweep
        visit racing an arrival of the same row
@@ -132,7 +134,7 @@ mode ``scan_mode`` is 0, so nothing changes. In scan mode the mux then
 passes both clocks, and since the functional clock inputs are held in a
 scan test, no bench run can show it. The bench never sets ``scan_mode``.
 
-Two control mutants survived earlier runs and are now caught. The first
+Three control mutants survived earlier runs and are now caught. The first
 stops the busy bit of queue 171 from ever being updated, so
 ``seg_in_hold[171]`` never rises. No run had held that queue, and the flags
 run now holds all 256 at once. The second takes the on-chip output register
@@ -140,7 +142,11 @@ as always full in admission's accept term. A segment then waits while the
 register is empty and the merge's on-chip FIFO is full, so the block holds
 one segment fewer with segment out stopped (10 instead of 11), and segment
 out shows a gap of one cycle after it restarts. The order_stall run catches
-that gap.
+that gap. The third holds tracker 7's ``outstanding`` at 1 in the R beat
+lookup, so the tracker takes a beat on ID 7 as its own while idle. No stray
+beat had reached ID 7 with tracker 7 idle. The registers run now sends one
+stray beat on every tracker ID while it has no read outstanding, and STRAY_R
+then reads one short.
 
 Admission rate
 ==============

@@ -1209,6 +1209,15 @@ module sbm_tb;
     check_counters(0, 0, 0);
   endtask
 
+  task automatic wait_stray_r(input int unsigned limit);
+    longint start;
+
+    start = cycle;
+    while ((u_dram.stray_r_wanted > 0 || u_dram.stray_r_phase != 0) && cycle < start + limit) @(posedge clk_core);
+    if (u_dram.stray_r_wanted > 0 || u_dram.stray_r_phase != 0)
+      fail($sformatf("bench: %0d stray R beats still to send after %0d cycles", u_dram.stray_r_wanted, limit));
+  endtask
+
   // A read is outstanding only once its AR has been accepted at the pins, so an
   // R beat on the ID of an AR that still waits for arready is stray. Each aim
   // holds arready low once an AR is presented and sends one stray beat on its
@@ -1321,22 +1330,29 @@ module sbm_tb;
     reg_read(REG_STATUS, status);
     if (u_dram.blocks_waiting > 0 && (status[0] !== 1'b0 || status[25:16] == 0))
       fail($sformatf("STATUS %h while %0d blocks sit in DRAM", status, u_dram.blocks_waiting));
-    u_dram.stray_r_wanted = 2;
-    wait_cycles(1500);
+
+    // stray beats in traffic, then idle
+    u_dram.stray_r_wanted = TRACKERS;
+    wait_stray_r(10000);
+    wait_cycles(500);
     source_on = 0;
     wait_sent(2000);
     wait_cycles(300);
     u_dram.stray_b_wanted = 3;
-    u_dram.stray_r_wanted = 2;
-    wait_cycles(1000);
+    u_dram.stray_r_wanted = TRACKERS;
+    wait_stray_r(10000);
+    wait_cycles(500);
     traffic_mixed();
     wait_cycles(2000);
     aim_stray_beats(aims);
     drain(30000);
     stray_b = u_dram.stray_b_sent;
     stray_r = u_dram.stray_r_sent + u_dram.aimed_r_sent;
-    if (stray_b != 3 || stray_r != 4 + aims)
+    if (stray_b != 3 || stray_r != 2 * TRACKERS + aims)
       fail($sformatf("bench: injected %0d stray B and %0d stray R beats", stray_b, stray_r));
+    for (int id = 0; id < TRACKERS; id++)
+      if (u_dram.stray_r_on_id[id] != 1)
+        fail($sformatf("bench: %0d stray R beats on idle tracker ID %0d", u_dram.stray_r_on_id[id], id));
     check_counters(stray_b, stray_r, u_dram.b_errors + u_dram.r_errors);
     $display("registers: %0d B and %0d R error responses, %0d stray B, %0d stray R (%0d on an ID whose AR waited)",
              u_dram.b_errors, u_dram.r_errors, stray_b, stray_r, u_dram.aimed_r_sent);

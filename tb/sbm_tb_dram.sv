@@ -73,6 +73,7 @@ module sbm_tb_dram
   int unsigned r_errors = 0;
   int unsigned stray_b_sent = 0;
   int unsigned stray_r_sent = 0;
+  int unsigned stray_r_on_id [IDS];
   int unsigned aimed_r_sent = 0;
   int unsigned beats_done = 0;
   int unsigned reads_done = 0;
@@ -116,6 +117,7 @@ module sbm_tb_dram
   int unsigned     stray_b_phase = 0;
   int unsigned     stray_r_phase = 0;
   int unsigned     stray_r_id = 0;
+  int unsigned     stray_r_next = 0;
   int unsigned     aimed_phase = 0;
   int unsigned     aimed_timer = 0;
   int unsigned     aimed_id = 0;
@@ -150,6 +152,7 @@ module sbm_tb_dram
 
   initial begin
     clear_state();
+    for (int id = 0; id < IDS; id++) stray_r_on_id[id] = 0;
     awready = 0;
     wready = 0;
     bvalid = 0;
@@ -431,6 +434,7 @@ module sbm_tb_dram
           aimed_phase = 4;
         end else if (beat_stray) begin
           stray_r_sent++;
+          stray_r_on_id[stray_r_id]++;
           stray_r_phase = 3;
         end else begin
           beats_done++;
@@ -492,15 +496,15 @@ module sbm_tb_dram
       end
       if (stray_r_phase == 3) stray_r_phase = 0;
       // Stray beats go alternately to the highest ID, which no tracker uses,
-      // and to the lowest tracker ID with no read outstanding. AR is held off
-      // until such a tracker is idle.
+      // and to the tracker IDs in turn. AR is held off until the tracker ID
+      // whose turn it is has no read outstanding.
       if (stray_r_phase == 0 && stray_r_wanted > 0 && !arready && aimed_phase == 0) begin
         stray_r_id = IDS;
         if (stray_r_wanted % 2 == 1) begin
           stray_r_id = IDS - 1;
-        end else begin
-          for (int id = TRACKERS - 1; id >= 0; id--)
-            if (!read_active[id]) stray_r_id = id;
+        end else if (!read_active[stray_r_next]) begin
+          stray_r_id = stray_r_next;
+          stray_r_next = (stray_r_next + 1) % TRACKERS;
         end
         if (stray_r_id < IDS) begin
           stray_r_wanted--;
