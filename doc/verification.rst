@@ -90,8 +90,7 @@ Results
 
 All twelve runs pass (``signoff run signoff/farsund_sbm.toml`` with ``--only
 lock,design,bench``, ``--only mutants`` and ``--only coverage``). Together
-they simulate 959 us, of which deadline_wrap takes 572 us, in 34 to 42 s
-depending on the load of the machine.
+they simulate 984 us, of which deadline_wrap takes 572 us, in about 33 s.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +121,8 @@ depending on the load of the machine.
      - 99.74%
 
 The figures are from ``signoff run`` with ``--only
-lock,design,bench,coverage,mutants`` on commit 3a9dda1. Three mutants
+design,bench,coverage`` and ``--only mutants`` on the RTL of commit 3ecbf71
+with the bench of the commit after it. Three mutants
 survive, and none can be seen at the ports, as far as we could find. The
 pressure register's reset value inverted makes pressure read 1 in the first
 cycle after reset, while segment in is still closed for the clear pass. A
@@ -184,6 +184,40 @@ RTL and passes since the fix.
      - 752 of 1,500 (50.1 per 100)
      - 752 of 1,500
 
+Stray R beats
+=============
+
+The RTL of commit 3a9dda1 took a stray R beat as data when its ID belonged
+to an AR that the block had presented but the DRAM had not yet accepted. A
+tracker counted beats from the cycle its AR was granted inside the block,
+not from the AR handshake at the pins, so the stray beat landed as the
+first segment of the block and every real beat one place late. This was
+the stray beat on ID 0 once delivered as a segment with twelve trackers,
+and the gatesim failure of the first full pass. Trackers now count beats
+only after the AR handshake at the pins (commit 3ecbf71).
+
+The registers run aims eight stray beats at such IDs. Once the block
+presents an AR, the DRAM model holds ``axi_arready`` low, sends one beat on
+that ARID 0 to 24 cycles later and keeps ``axi_arready`` low for 4 to 40
+cycles after the beat. On every other aim the AR also waits until STRAY_R
+has been read, and the count must already include the beat. The scoreboard
+then checks the block that the real read on that ID delivers. The run also
+sends one stray beat on each tracker ID 0 to 7 while that ID has no read
+outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - registers run
+   * - commit 3a9dda1
+     - ``BENCH FAIL cycle 16857: register 09 reads 00000004, expected
+       00000005 (mask 0000ffff)``, then segments of queues 42, 13, 1 and 3
+       left with the stray data
+   * - commit 3ecbf71
+     - ``registers: 293 B and 157 R error responses, 3 stray B, 24 stray R
+       (8 on an ID whose AR waited)``, then ``BENCH PASS``
+
 Weaknesses
 ==========
 
@@ -192,37 +226,10 @@ Weaknesses
   covers that separately (see the project's own checks).
 - The deadline order of refetch is checked in one directed scenario, not on
   every read.
-- The RTL of this commit takes a stray R beat as data when its ID belongs to
-  an AR that the block has presented but the DRAM has not yet accepted. A
-  tracker counts beats from the cycle its AR is granted inside the block,
-  not from the AR handshake at the pins, so the stray beat lands as the
-  first segment of the block and every real beat lands one place late. That
-  fits the stray beat on ID 0 that was once delivered as a segment with
-  twelve trackers. The registers run now aims eight stray beats at such IDs. Once
-  the block presents an AR, the DRAM model holds ``axi_arready`` low, sends
-  one beat on that ARID 0 to 24 cycles later and keeps ``axi_arready`` low
-  for 4 to 40 cycles after the beat. On every other aim the AR also waits
-  until STRAY_R has been read, and the count must already include the beat.
-  The scoreboard then checks the block that the real read on that ID
-  delivers. The run fails on this RTL and passes with trackers that count
-  beats only after the AR handshake at the pins. With that fix all twelve
-  runs pass, and coverage is 99.79% of lines and 99.74% of branches.
-
-  .. list-table::
-     :header-rows: 1
-
-     * - RTL
-       - registers run
-     * - this commit
-       - ``BENCH FAIL cycle 16857: register 09 reads 00000004, expected
-         00000005 (mask 0000ffff)``, then segments of queues 42, 13, 1 and 3
-         left with the stray data
-     * - trackers counting from the AR handshake
-       - ``registers: 293 B and 157 R error responses, 3 stray B, 12 stray R
-         (8 on an ID whose AR waited)``, then ``BENCH PASS``
-
-- Gate-level simulation (signoff's gatesim, all twelve runs from three
-  random starts and from all ones) passed on the synthesized netlist and on
-  a provisional netlist written from the globally routed database (run
-  "Checks on a provisional final view"). It has not run on the final,
-  detail-routed netlist, which does not exist yet.
+- Gate-level simulation (signoff's gatesim) found the stray R fault
+  (section Stray R beats) that the RTL runs had missed. On the final netlist of the first full pass the
+  registers run (seed 4) failed from all four starts while the synthesized
+  netlist passed. Every bench process draws from one random stream, and
+  each netlist builds into a different model, so a netlist run does not
+  replay the RTL run's stimulus exactly. The failure then hit a window that
+  the RTL run missed by one cycle.

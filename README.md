@@ -58,9 +58,17 @@ followed, each for a reason that a run gave:
 | 9804aca | the root clock muxes are kit cells (INVx2 and AO22x2) | first full pass, electrical: the synthesized muxes shared their select logic in generic gates, whose nets reached 584 ps of slew |
 | 3a9dda1 | admission takes one queue's on-chip segments every cycle | bench measurement, then the admission rate phase of the one_queue run: 1,000 of 1,500 cycles accepted (document Verification, section Admission rate) |
 
-The RTL (rtl/, models/ and design.json) is frozen again at commit 3a9dda1,
-which the second full pass builds. Later RTL changes need a reason from a
-report, a review or a failing test.
+The second full pass builds the RTL of commit 3a9dda1. Its gate-level
+simulation had already shown one more fault on netlists of that pass, so a
+third change followed while it ran:
+
+| commit | change | reason |
+|---|---|---|
+| 3ecbf71 | a tracker counts R beats only once its AR has been accepted at the pins | gatesim, registers run (seed 4), final netlist of the first full pass: a stray R beat on the ID of an AR still waiting at the pins was delivered as segment data; the bench now aims such beats and fails on the earlier RTL (document Verification, section Weaknesses) |
+
+The RTL (rtl/, models/ and design.json) is frozen at commit 3ecbf71. The
+next full pass builds it. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Status
 
