@@ -124,9 +124,9 @@ the run records in runs/ give the tool lines.
      - No late offsets. Regfile read clocks at -100 ps, other macro clocks
        early, tree budgeted at 300 ps.
      - clock report (``make check-clock``) on the final database of the
-       first full pass with extracted parasitics: insertion 468.3 ps at SS,
-       over the limit, skew 109.1 ps at SS and 78.0 ps at FF, 9 of 12
-       scheduled pins within 20 ps of intent (record First full pass,
+       second full pass with extracted parasitics: insertion 461.3 ps at SS,
+       over the limit, skew 88.0 ps at SS and 62.4 ps at FF, 8 of 12
+       scheduled pins within 20 ps of intent (record Second full pass,
        doc Skew schedule). No late offset is scheduled, and the insertion
        miss comes from the tree builder's latency balancing (record Clock
        tree experiments).
@@ -135,8 +135,8 @@ the run records in runs/ give the tool lines.
        first floorplan gave them 153 um.
      - high
      - The pairs sit back to back, flush with the east edge.
-     - floorplan check, no macro overlap at 52.02% (passes on the placed
-       database of every flow run, in CI, and of the first full pass)
+     - floorplan check, no macro overlap at 52.07% (passes on the placed
+       database of every flow run, in CI, and of both full passes)
    * - R15
      - M8 runs parallel to the rails, so rails are fed only where M9 crosses,
        and a single feed per bump cannot hold 2% static drop.
@@ -146,27 +146,28 @@ the run records in runs/ give the tool lines.
      - sign-off ir check with feed points from ``flow/bumps.py``: a 50 um
        bump array in a VDD/VSS checkerboard, 16 um pads on M9 feeding each
        strap of their rail that they cross (16 bumps and 54 points a rail);
-       the first full pass's ir result had not been reported when this was
-       written
+       the ir result of the second full pass had not been reported when
+       this was written
    * - R16
      - ASAP7 has no scan flop with an asynchronous reset, and 1,000 to 1,500
        flops need a reset.
      - medium
      - Synchronous reset gated into D of scan flops, from a synchronizer held
        4 cycles. Only the synchronizer keeps an asynchronous reset.
-     - scan check (``make check-scan``) on the final database of the first
+     - scan check (``make check-scan``) on the final database of the second
        full pass: 4 flops without scan, all first stages of the two reset
        synchronizers, and every chain shifts through its length; gatesim
        passes all twelve runs from four starts on the synthesized netlist
-       and on a provisional netlist from global route
+       and 23 of 24 on the final one, where the registers run shows a stray
+       R fault of the RTL, fixed after the pass
    * - R17
      - SLVT as the first threshold puts 13,000 flops, 26% of cells, in SLVT
        against the 28% cap before any repair.
      - medium
      - Flops and clock buffers are LVT, and SLVT is used only by timing
        repair.
-     - threshold-share report (``make check-vt``): 0.32% SLVT (459 of
-       142,062 cells) on the final database of the first full pass
+     - threshold-share report (``make check-vt``): 0.34% SLVT (487 of
+       143,858 cells) on the final database of the second full pass
    * - S1
      - After pressure falls a busy queue with spilled data keeps spilling its
        arrivals at half rate, so it may never drain.

@@ -136,3 +136,13 @@ standard-cell area in um2 without macros.
      - 0 after detailed route
      - not measured
      - First full pass
+   * - second full pass
+     - final database and GDS (RTL of commit 3a9dda1, shift hold pass at
+       global route)
+     - -0.2
+     - -0.2
+     - -13.4 (SS), -6.8 (FF)
+     - 0
+     - 0 after detailed route
+     - 22,781
+     - Second full pass

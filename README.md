@@ -9,44 +9,47 @@ It is one flat ASAP7 block at 937.5 MHz with ten SRAM macros.
 
 ![routed block](runs/6_final.png)
 
-The picture shows the final database of the first full pass (`make final`):
-the four landing macros flush with the south and east edges, the staging
-and tag macros stacked in the middle of the south edge, the two regfiles on
-the west edge, the M9 straps, and the segment pins along the north edge.
+The picture shows the final database of the second full pass (`make
+final`): the four landing macros flush with the south and east edges, the
+staging and tag macros stacked in the middle of the south edge, the two
+regfiles on the west edge, the M9 straps, and the segment pins along the
+north edge.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; their records in runs/
-give the tool lines. The first full pass ran the flow from the floorplan to
-the GDS on the RTL of commit 0431464 (TRACKERS = 8), and then the whole
-sign-off run, which had not ended when these figures were written. The
-block is not signed off.
+give the tool lines. The second full pass built the RTL of commit 3a9dda1
+from synthesis to the GDS, and then started the whole sign-off run, which
+had not ended when these figures were written. The block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | setup met in both modes at SS, TT and FF (signoff slack); +9.2 ps at SS, +238.0 ps at FF by the flow's report | First full pass |
-| hold | closed at SS and FF | not met: func -7.0 ps SS, -4.1 ps TT, -6.0 ps FF (16 endpoints); shift up to -200.7 ps on D pins that scan mode does not use | First full pass |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | -0.2 ps at SS (one path), +239.4 ps at FF by the flow's report; sign-off's figures pending | Second full pass |
+| hold | closed at SS and FF | not met by the flow's report: -13.4 ps SS, -6.8 ps FF (nine endpoints); sign-off's figures per mode pending | Second full pass |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
-| outline | 2:1 at 52% starting utilization | 377.46 x 188.73 um die (71,238 um2), 52.02%; 56% after global route | First full pass |
-| pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | First full pass |
-| clock insertion at SS | 350 ps or less | 468.3 ps with extracted parasitics, not met | First full pass |
-| skew, unscheduled endpoints | 80 ps or less | 109.1 ps at SS (not met), 78.0 ps at FF | First full pass |
-| scheduled offsets | within +/-110 ps, achieved within 20 ps | 9 of 12 within 20 ps at SS; regfile read -164.6, landing -126.8 and tag -81.2 ps are not | First full pass |
-| hold buffers | under 10% of cell area | 3.28% (10,229 buffers, 745.69 of 22,732.17 um2) | First full pass |
-| SLVT share | 28% of cells at most | 0.32% (459 of 142,062 cells) | First full pass |
-| slew | 320 ps | 45 pins over at SS, worst 584 ps on a root mux's scan clock input | First full pass |
-| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | First full pass |
-| detailed route | no violations | 0 after seven passes, no antenna violation | First full pass |
-| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | First full pass |
-| static IR drop | 2% per rail | not yet reported | First full pass |
+| outline | 2:1 at 52% starting utilization | 376.92 x 188.46 um die (71,034 um2), 52.07%; 56% after global route | Second full pass |
+| pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
+| clock insertion at SS | 350 ps or less | 461.3 ps with extracted parasitics, not met | Second full pass |
+| skew, unscheduled endpoints | 80 ps or less | 88.0 ps at SS (not met), 62.4 ps at FF | Second full pass |
+| scheduled offsets | within +/-110 ps, achieved within 20 ps | 8 of 12 within 20 ps at SS; staging -127.8, landing -122.4, admission read -120.1 and admission write -25.6 ps are not | Second full pass |
+| hold buffers | under 10% of cell area | 4.17% (13,019 buffers, 949.09 of 22,780.86 um2) | Second full pass |
+| SLVT share | 28% of cells at most | 0.34% (487 of 143,858 cells) | Second full pass |
+| slew | 320 ps | none over by the flow's report on the final database; sign-off's pending | Second full pass |
+| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Second full pass |
+| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Second full pass (`make check-shift`) |
+| detailed route | no violations | 0 after eight passes, no antenna violation | Second full pass |
+| LVS | no class beyond a stock block's | passed in the first full pass (metal and vias traced to the cells' pins; the kit has no LVS deck); pending for the second | First full pass |
+| static IR drop | 2% per rail | not yet reported | Second full pass |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | First full pass (signoff mutants) |
-| coverage | 90% of lines and of branches | 99.79% of lines, 99.49% of branches | `signoff --only coverage`, commit 603faa0 |
-| size | about 50,000 instances planned | 121,141 cells synthesized; 142,062 standard cells in the final database | First full pass |
+| admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 | Second full pass (signoff mutants) |
+| coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Second full pass (signoff coverage) |
+| gate-level simulation | every run on both netlists | 23 of 24 on the final netlist: the stray R fault, fixed after the pass | Second full pass |
+| size | about 50,000 instances planned | 143,858 standard cells in the final database | Second full pass |
 
 ## RTL freeze
 
@@ -73,14 +76,17 @@ review or a failing test.
 ## Status
 
 Every unit is written at full size, and the bench passes its twelve runs.
-The flow has run once from the floorplan to the GDS (record First full
-pass): the detailed route is clean, setup is met in both modes at every
-corner, and LVS, antennas, the power grid, placement, equivalence and the
-proof against the RTL pass. Still open are a few hold misses and 45 slew
-misses, which are left to a timing ECO on the routed database, hold on D
-pins in shift mode, where the flops take SI, the clock tree's insertion and
-skew, and the DRC markers. signoff/pending lists every open item with its
-figure.
+The flow has run twice from synthesis to the GDS (records First full pass
+and Second full pass). In the second, the detailed route is clean, slew is
+within its limit by the flow's report, hold on the SI paths and the
+register port outputs of shift mode is repaired at global route, and the
+shift-mode D pins of the register port crossings carry a proved exception.
+Still open are a few hold misses of up to 13.4 ps and one setup path of
+0.2 ps, left to a timing ECO on the routed database, the clock tree's
+insertion and skew, and the stray R fault that gatesim found, which is
+fixed in the RTL that the next pass builds. The whole sign-off run of the
+second pass had not ended when this was written. signoff/pending lists
+every open item with its figure.
 
 The clock tree misses its insertion target because the tree builder delays
 the ungated registers to match the clock gates' deeper subtrees (record
@@ -99,7 +105,7 @@ from the synthesized area, not from the first estimate.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `farsund_sbm` is the top |
-| models/ | behavioural models of the four SRAM macros and the clock gate cell |
+| models/ | behavioural models of the four SRAM macros and of the kit cells that the RTL instantiates |
 | tb/ | self-checking top-level testbench with an AXI DRAM model |
 | model/ | Python reference model and the Murphi protocol models |
 | constraints/ | SDC for the functional and scan shift modes |
