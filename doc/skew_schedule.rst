@@ -85,8 +85,8 @@ Achieved offsets
 Achieved offsets are measured by ``make check-clock``. The limits are 20 ps
 from intent at SS, 350 ps of insertion at SS and 80 ps of skew among
 unscheduled endpoints at SS and FF. The columns below come from the final
-database of the first full pass with its extracted parasitics
-(``6_final.odb`` and ``6_final.spef``, record First full pass). Each range
+database of the second full pass with its extracted parasitics
+(``6_final.odb`` and ``6_final.spef``, record Second full pass). Each range
 runs over the pins of the row.
 
 .. list-table::
@@ -98,33 +98,34 @@ runs over the pins of the row.
      - FF
    * - regfile read clocks
      - -100
-     - -164.6 to -105.3
-     - -91.7 to -48.8
+     - -120.1 to -111.1
+     - -61.4 to -59.0
    * - regfile write clocks
      - 0
-     - -7.6 to +0.2
-     - +8.3 to +10.5
+     - -25.6 to -19.5
+     - -2.0 to +5.9
    * - staging macro clocks
      - -100
-     - -111.3 to -96.2
-     - -61.2 to -53.9
+     - -127.8 to -102.1
+     - -70.1 to -57.6
    * - landing macro clocks
      - -100
-     - -126.8 to -90.4
-     - -67.3 to -49.4
+     - -122.4 to -89.1
+     - -63.8 to -48.1
    * - tag macro clocks
      - -60
-     - -81.2 to -67.9
-     - -45.8 to -44.0
+     - -76.8 to -63.8
+     - -34.9 to -28.6
 
-Three pins are more than 20 ps from intent at SS: one regfile read clock
-(-164.6 ps), one landing clock (-126.8 ps) and one tag clock (-81.2 ps).
-Insertion at SS is 468.3 ps, and the skew among unscheduled endpoints is
-109.1 ps at SS and 78.0 ps at FF. Insertion and the SS skew are over their
-limits. The mean of the unscheduled endpoints is 405.9 ps at SS, about
-100 ps over the 300 ps budget, because the tree builder delays the ungated
-registers to match the clock gates' deeper subtrees (record Clock tree
-experiments).
+Four pins are more than 20 ps from intent at SS: one staging clock
+(-127.8 ps), one landing clock (-122.4 ps), one regfile read clock
+(-120.1 ps) and one regfile write clock (-25.6 ps). Insertion at SS is
+461.3 ps, and the skew among unscheduled endpoints is 88.0 ps at SS and
+62.4 ps at FF. Insertion and the SS skew are over their limits. The mean of
+the unscheduled endpoints is 412.0 ps at SS, about 110 ps over the 300 ps
+budget, because the tree builder delays the ungated registers to match the
+clock gates' deeper subtrees (record Clock tree experiments). In the first
+full pass insertion was 468.3 ps and the skew 109.1 ps at SS.
 
 Hold-buffer area
 ================
@@ -138,8 +139,9 @@ must stay under 10% of standard-cell area.
    :header-rows: 1
 
    * - Figure
-     - Value (final database, first full pass)
+     - Value (final database, second full pass)
    * - hold buffers
-     - 10,229 (9,706 after the tree, 523 at global route)
+     - 13,019 (11,170 after the tree, 1,523 at global route in the
+       functional pass and 326 in the shift pass)
    * - share of standard-cell area
-     - 3.28% (745.69 of 22,732.17 um2)
+     - 4.17% (949.09 of 22,780.86 um2)
