@@ -156,8 +156,9 @@ Sign-off run
 
 The sign-off command ran from a second checkout at commit b290dba, whose
 RTL is that of the layout, with the same build folder, because the RTL of
-the main checkout had moved on to the stray R fix. The first groups
-reported:
+the main checkout had moved on to the stray R fix. A group marked "passes"
+failed only on its stale pending row ("nothing fails under the pending
+row"), which has since been removed.
 
 .. list-table::
    :header-rows: 1
@@ -166,19 +167,61 @@ reported:
      - result
      - time (s)
    * - lock, size, design, structure, bench, coverage, equiv, placement,
-       mutants, grid
+       mutants
      - pass (mutants 27 of 30, control 20 of 20)
-     - 0 to 2,402
-   * - crossings
-     - passes; failed only on its stale pending row
-     - 376
+     - 0 to 1,619
+   * - grid, lvs, power, parasitics, corners, rtl
+     - pass; LVS traced metal and vias to the cells' pins (the kit has no
+       device deck)
+     - 2,402 to 5,792
+   * - crossings, electrical
+     - pass
+     - 376, 5,726
+   * - drc
+     - passes: nothing beyond a stock block's classes in the deck's 145
+       windows of 722; 52,852 markers in 16 rules that stock blocks break
+       too are not judged (the first full pass had M7.W.2 beyond them)
+     - 3,275
    * - gatesim
      - open: 23 of 24, the registers run (seed 4) on the final netlist from
        all four starts, the stray R fault
      - 1,555
+   * - slack
+     - open: 29 of 39 items, see below
+     - 5,737
    * - antenna
      - N/A, the kit has no antenna rules
      -
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst miss (ps)
+     - endpoints
+     - path
+   * - func SS setup
+     - -0.19
+     - 1
+     - free_map[189] to free_map[248]
+   * - func SS, TT, FF hold
+     - -13.4, -6.7, -6.8
+     - 1, 1, 18
+     - free_map[335] to the SI of out_data[236]
+   * - shift SS, TT, FF hold
+     - -13.4, -6.7, -6.8
+     - 2, 2, 19
+     - as in func
+   * - shift SS, TT, FF output hold
+     - -80.8, -75.7, -77.0
+     - 1, 6, 34
+     - held_addr[1], the last flop of the clk_cfg chain, to scan_out[0]
+
+Setup is met in shift mode at every corner and in func mode at TT and FF.
+The shift-mode D pins of the register port crossings, up to -200.7 ps in
+the first full pass, no longer appear. The shift output hold misses remain
+although the second hold pass at global route held these outputs against
+the clk_core tree, and the cause is not yet found.
 
 A make of the target route-image in the main checkout, started during the
 run, saw the new RTL and rebuilt synthesis through the tree stage into the
