@@ -217,6 +217,12 @@ row"), which has since been removed.
      - 1, 6, 34
      - held_addr[1], the last flop of the clk_cfg chain, to scan_out[0]
 
+The groups ir, routing, macros, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record had not reported when this record was
+written. The shift-mode timing audit behind sdc, constrained and
+exceptions was still walking the ports, at about 30 a minute, 36 minutes
+after it began. No runs/signoff.csv has been written yet.
+
 Setup is met in shift mode at every corner and in func mode at TT and FF.
 The shift-mode D pins of the register port crossings, up to -200.7 ps in
 the first full pass, no longer appear. The shift output hold misses remain
