@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/guards.tcl
+source flow/views.tcl
 read_db $results/4_cts.odb
 apply_stage_settings
 set ::clock_tree_built 1
@@ -58,22 +59,27 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 # The functional constraints hold scan_en at 0, so the paths into SI pins
 # are never timed above, and in the first full pass four of them missed
 # hold in shift mode by up to 17.8 ps at SS. With the case lifted, every
-# scan flop's SI path is timed in the functional clocks. Downstream of the
-# root muxes these are the trees that scan_clk drives in shift mode, and
-# every chain stays on one root, so the checks are those of shift mode.
-# In shift mode the tester's budget on every port counts from the mean
-# arrival of scan_clk at the registers, which the clk_core tree dominates.
-# The register port outputs and scan_out[0] leave from the clk_cfg tree,
-# so they also get that reference here: their shift hold missed by up to
-# 163 ps in the first full pass. The added delays are for this pass only,
-# since the next stage reads the functional constraints again.
+# scan flop's SI path is timed in the functional clocks, which sign-off's
+# functional mode also checks (second full pass: -13.4 ps at SS on one SI
+# pin).
 unset_case_analysis [get_ports scan_en]
-set shift_reference [at_mean_arrival clk_core]
-set shift_outputs [concat [get_ports -filter "direction == output" cfg_*] [get_ports {scan_out[0]}]]
-set_output_delay {*}$shift_reference -min 0 -add_delay $shift_outputs
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-report_stage 5_1_shift_hold
 set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+# Then the shift view (flow/views.tcl): scan_clk through both root
+# muxes, every output budgeted from its mean arrival, as sign-off's shift
+# mode has it. The register port outputs and scan_out[0] leave from the
+# clk_cfg tree, about 260 ps earlier than the mean, and missed shift hold
+# by up to 80.8 ps in the second full pass. On that pass's database the
+view read -89.7 ps on scan_out[0] and 35 endpoints under 0, and 115
+buffers mended them in two minutes (trial on that pass's global-route database). The view stays on to the end
+# of the stage, so the functional report above comes first; the routing
+# stage reads the functional constraints again.
+unset_case_analysis [get_ports scan_en]
+read_shift_view
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
@@ -81,5 +87,5 @@ check_placement -verbose
 global_connect
 require_supplies
 estimate_parasitics -global_routing
-report_stage 5_1_grt
+report_stage 5_1_grt_shift
 write_db $results/5_1_grt.odb
