@@ -72,9 +72,9 @@ report_stage 5_1_grt
 # muxes, every output budgeted from its mean arrival, as sign-off's shift
 # mode has it. The register port outputs and scan_out[0] leave from the
 # clk_cfg tree, about 260 ps earlier than the mean, and missed shift hold
-# by up to 80.8 ps in the second full pass. On that pass's database the
-view read -89.7 ps on scan_out[0] and 35 endpoints under 0, and 115
-buffers mended them in two minutes (trial on that pass's global-route database). The view stays on to the end
+# by up to 80.8 ps in the second full pass. On that pass's global-route
+# database the view read -89.7 ps on scan_out[0] and 35 endpoints under 0,
+# and 115 buffers mended them in two minutes. The view stays on to the end
 # of the stage, so the functional report above comes first; the routing
 # stage reads the functional constraints again.
 unset_case_analysis [get_ports scan_en]
