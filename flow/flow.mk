@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   $(ORFS_DIRS)
 
-.PHONY: synth floorplan place place-image power-sources tree cts grt route final gds route-image
+.PHONY: synth floorplan place place-image power-sources tree cts grt route eco final gds route-image
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk --setting "$(DONT_USE_CELLS)"
@@ -115,7 +115,7 @@ cts: tree
 	fi
 
 # global route and repair on its parasitics
-GRT_INPUTS = $(FLOW_BUILD)/cts.stamp flow/corners.tcl flow/guards.tcl flow/grt.tcl constraints/func.sdc
+GRT_INPUTS = $(FLOW_BUILD)/cts.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/grt.tcl constraints/func.sdc
 GRT_DB = $(FLOW_RESULTS)/5_1_grt.odb
 
 grt: cts
@@ -144,15 +144,30 @@ route: grt
 	  $(STAMP) write $(FLOW_BUILD)/route.stamp $(ROUTE_INPUTS); \
 	fi
 
+# timing ECO on the routed database: SLVT twins on setup misses, delay
+# buffers on hold misses, and only the changed nets routed again
+ECO_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/eco.tcl constraints/func.sdc
+ECO_DB = $(FLOW_RESULTS)/5_3_eco.odb
+
+eco: route
+	@if $(STAMP) fresh $(FLOW_BUILD)/eco.stamp $(ECO_INPUTS) --output $(ECO_DB); then \
+	  echo "eco: up to date"; \
+	else \
+	  rm -f $(FLOW_BUILD)/eco.stamp && \
+	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(ROUTE_CORES) \
+	    $(OPENROAD) -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl && \
+	  $(STAMP) write $(FLOW_BUILD)/eco.stamp $(ECO_INPUTS); \
+	fi
+
 # fill, final database, parasitics and GDS
 # The SLVT views are added for the stream alone, because synthesis reads LVT
 # only. Both DEF and GDS are written in the results folder, where the
 # layer file finds its LEFs.
-FINAL_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/final.tcl constraints/func.sdc
+FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp flow/corners.tcl flow/guards.tcl flow/final.tcl constraints/func.sdc
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-final: route
+final: eco
 	@if $(STAMP) fresh $(FLOW_BUILD)/final.stamp $(FINAL_INPUTS) --output $(FINAL_DB) --output $(FINAL_GDS); then \
 	  echo "final: up to date"; \
 	else \
