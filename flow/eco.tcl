@@ -13,6 +13,12 @@
 #     nets that changed are routed again.
 # Every figure goes to the log and to reports/5_3_eco.txt. With nothing to
 # mend, the database is written unchanged.
+#
+# The routing step does not yet work as meant: after the incremental global
+# route every net has a guide, and detailed routing routes them all again
+# over their own wires (third full pass: 2,232,078 violations at 30% of the
+# first pass, when it was stopped). The stage is therefore outside the chain
+# to the final database (flow/flow.mk); its edits and figures stand.
 
 source flow/corners.tcl
 source flow/guards.tcl

@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 source flow/guards.tcl
-read_db $results/5_3_eco.odb
+read_db $results/5_2_route.odb
 apply_stage_settings
 set ::clock_tree_built 1
 read_constraints

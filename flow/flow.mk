@@ -145,7 +145,12 @@ route: grt
 	fi
 
 # timing ECO on the routed database: SLVT twins on setup misses, delay
-# buffers on hold misses, and only the changed nets routed again
+# buffers on hold misses, and the changed nets routed again
+# Not in the chain to the final database. In the third full pass the edits
+# went in (377 hold buffers), but detailed routing took guides for every
+# net after the incremental global route and rerouted them over their own
+# wires: 2,232,078 violations at 30% of its first pass, when it was
+# stopped. An ECO here costs a whole detailed route until that is solved.
 ECO_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/eco.tcl constraints/func.sdc
 ECO_DB = $(FLOW_RESULTS)/5_3_eco.odb
 
@@ -163,11 +168,11 @@ eco: route
 # The SLVT views are added for the stream alone, because synthesis reads LVT
 # only. Both DEF and GDS are written in the results folder, where the
 # layer file finds its LEFs.
-FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp flow/corners.tcl flow/guards.tcl flow/final.tcl constraints/func.sdc
+FINAL_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/final.tcl constraints/func.sdc
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-final: eco
+final: route
 	@if $(STAMP) fresh $(FLOW_BUILD)/final.stamp $(FINAL_INPUTS) --output $(FINAL_DB) --output $(FINAL_GDS); then \
 	  echo "final: up to date"; \
 	else \

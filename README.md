@@ -136,7 +136,8 @@ rumur (Debian package `rumur`).
 | `make place` | synthesis, floorplan, power grid and placement into build/flow/ |
 | `make tree` | the clock tree and the skew schedule (`4_2_schedule.odb`) |
 | `make cts` | leaf balance, scan chains laid again by clock leaf, repair at SS and FF (`4_cts.odb`) |
-| `make grt`, `make route`, `make eco`, `make final` | global route and repair (functional view, then the shift view), detailed route, the timing ECO on the extracted routed database (`5_3_eco.odb`, figures in `build/flow/reports/5_3_eco.txt`), fill, parasitics and GDS (`6_final.odb`, `6_final.gds`) |
+| `make grt`, `make route`, `make final` | global route and repair (functional view, then the shift view), detailed route, fill, parasitics and GDS (`6_final.odb`, `6_final.gds`) |
+| `make eco` | the timing ECO on the extracted routed database (`5_3_eco.odb`, figures in `build/flow/reports/5_3_eco.txt`); outside the chain to the final database, because its detailed routing reroutes every net (see flow/flow.mk) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/farsund_sbm.toml` with every check in both modes, then `make checks` on the final database with its parasitics; fails if either part fails |
 | `make signoff RECORD=1` | the same, and the sign-off run writes its figures to runs/signoff.csv |
 | `make power-sources` | writes signoff/power_sources.toml, the bump-array feed points, from the floorplan |
