@@ -85,8 +85,8 @@ Achieved offsets
 Achieved offsets are measured by ``make check-clock``. The limits are 20 ps
 from intent at SS, 350 ps of insertion at SS and 80 ps of skew among
 unscheduled endpoints at SS and FF. The columns below come from the final
-database of the second full pass with its extracted parasitics
-(``6_final.odb`` and ``6_final.spef``, record Second full pass). Each range
+database of the third full pass with its extracted parasitics
+(``6_final.odb`` and ``6_final.spef``, record Third full pass). Each range
 runs over the pins of the row.
 
 .. list-table::
@@ -98,34 +98,36 @@ runs over the pins of the row.
      - FF
    * - regfile read clocks
      - -100
-     - -120.1 to -111.1
-     - -61.4 to -59.0
+     - -127.5 to -117.2
+     - -68.2 to -58.1
    * - regfile write clocks
      - 0
-     - -25.6 to -19.5
-     - -2.0 to +5.9
+     - -25.0 to -14.8
+     - +0.3 to +5.5
    * - staging macro clocks
      - -100
-     - -127.8 to -102.1
-     - -70.1 to -57.6
+     - -110.7 to -103.7
+     - -63.5 to -55.5
    * - landing macro clocks
      - -100
-     - -122.4 to -89.1
-     - -63.8 to -48.1
+     - -127.5 to -93.5
+     - -69.7 to -52.0
    * - tag macro clocks
      - -60
-     - -76.8 to -63.8
-     - -34.9 to -28.6
+     - -80.6 to -27.5
+     - -31.1 to -9.2
 
-Four pins are more than 20 ps from intent at SS: one staging clock
-(-127.8 ps), one landing clock (-122.4 ps), one regfile read clock
-(-120.1 ps) and one regfile write clock (-25.6 ps). Insertion at SS is
-461.3 ps, and the skew among unscheduled endpoints is 88.0 ps at SS and
-62.4 ps at FF. Insertion and the SS skew are over their limits. The mean of
-the unscheduled endpoints is 412.0 ps at SS, about 110 ps over the 300 ps
+Five pins are more than 20 ps from intent at SS: one regfile read clock
+(-127.5 ps), one landing clock (-127.5 ps), one regfile write clock
+(-25.0 ps) and both tag macro clocks (-27.5 and -80.6 ps against -60).
+Insertion at SS is 448.9 ps, and the skew among unscheduled endpoints is
+85.5 ps at SS and 57.7 ps at FF. Insertion and the SS skew are over their
+limits. The mean of the unscheduled endpoints is 407.5 ps at SS, about
+110 ps over the 300 ps
 budget, because the tree builder delays the ungated registers to match the
 clock gates' deeper subtrees (record Clock tree experiments). In the first
-full pass insertion was 468.3 ps and the skew 109.1 ps at SS.
+full pass insertion was 468.3 ps and the skew 109.1 ps at SS, in the
+second 461.3 ps and 88.0 ps.
 
 Hold-buffer area
 ================
@@ -139,9 +141,9 @@ must stay under 10% of standard-cell area.
    :header-rows: 1
 
    * - Figure
-     - Value (final database, second full pass)
+     - Value (final database, third full pass)
    * - hold buffers
-     - 13,019 (11,170 after the tree, 1,523 at global route in the
-       functional pass and 326 in the shift pass)
+     - 14,648 (13,640 after the tree, 572 at global route in the
+       functional pass and 436 in the shift view)
    * - share of standard-cell area
-     - 4.17% (949.09 of 22,780.86 um2)
+     - 4.65% (1,067.84 of 22,944.97 um2)

@@ -146,3 +146,13 @@ standard-cell area in um2 without macros.
      - 0 after detailed route
      - 22,781
      - Second full pass
+   * - third full pass
+     - final database and GDS (RTL of commit 3ecbf71, shift view at global
+       route; the timing ECO stopped and left out)
+     - +2.8
+     - 0
+     - +5.2 (SS), -10.4 (FF)
+     - 0
+     - 0 after detailed route
+     - see record
+     - Third full pass

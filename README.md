@@ -9,7 +9,7 @@ It is one flat ASAP7 block at 937.5 MHz with ten SRAM macros.
 
 ![routed block](runs/6_final.png)
 
-The picture shows the final database of the second full pass (`make
+The picture shows the final database of the third full pass (`make
 final`): the four landing macros flush with the south and east edges, the
 staging and tag macros stacked in the middle of the south edge, the two
 regfiles on the west edge, the M9 straps, and the segment pins along the
@@ -18,40 +18,41 @@ north edge.
 ## Targets and results
 
 Figures come from the runs named in the last column; their records in runs/
-give the tool lines. The second full pass built the RTL of commit 3a9dda1
-from synthesis to the GDS, and then started the whole sign-off run, whose
-last groups had not reported when these figures were written. The block is
-not signed off.
+give the tool lines. The third full pass built the frozen RTL (commit
+3ecbf71) to the GDS. Its whole sign-off run has not been made yet: one
+takes about 3 to 3.5 hours on this block, and the groups that the third
+pass has run so far are named in its record. The block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | not met by 0.19 ps at SS (one free-map path, signoff slack); met at TT and FF, and in shift mode | Second full pass |
-| hold | closed at SS and FF | not met: func -13.4 ps SS, -6.7 ps TT, -6.8 ps FF (18 endpoints); shift the same paths, and scan_out[0] output hold -80.8 ps SS, -77.0 ps FF (34 outputs) | Second full pass |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +2.8 ps at SS (flow report on the final database); sign-off TT and FF setup met | Third full pass |
+| hold | closed at SS and FF | not met at FF: -10.4 ps (5 endpoints, flow and sign-off alike), +0.6 ps at TT, +5.2 ps at SS by the flow; shift outputs mended at global route | Third full pass |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
-| outline | 2:1 at 52% starting utilization | 376.92 x 188.46 um die (71,034 um2), 52.07%; 56% after global route | Second full pass |
+| outline | 2:1 at 52% starting utilization | 376.92 x 188.46 um die (71,034 um2), 52.07%; 56% after global route | Third full pass |
 | pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
-| clock insertion at SS | 350 ps or less | 461.3 ps with extracted parasitics, not met | Second full pass |
-| skew, unscheduled endpoints | 80 ps or less | 88.0 ps at SS (not met), 62.4 ps at FF | Second full pass |
-| scheduled offsets | within +/-110 ps, achieved within 20 ps | 8 of 12 within 20 ps at SS; staging -127.8, landing -122.4, admission read -120.1 and admission write -25.6 ps are not | Second full pass |
-| hold buffers | under 10% of cell area | 4.17% (13,019 buffers, 949.09 of 22,780.86 um2) | Second full pass |
-| SLVT share | 28% of cells at most | 0.34% (487 of 143,858 cells) | Second full pass |
+| clock insertion at SS | 350 ps or less | 448.9 ps with extracted parasitics, not met | Third full pass |
+| skew, unscheduled endpoints | 80 ps or less | 85.5 ps at SS (not met), 57.7 ps at FF | Third full pass |
+| scheduled offsets | within +/-110 ps, achieved within 20 ps | 7 of 12 within 20 ps at SS; a regfile read and a landing clock at -127.5 ps, a regfile write clock at -25.0 ps, the tag clocks at -27.5 and -80.6 ps against -60 are not | Third full pass |
+| hold buffers | under 10% of cell area | 4.65% (14,648 buffers, 1,067.84 of 22,944.97 um2) | Third full pass |
+| SLVT share | 28% of cells at most | 0.30% (439 of 145,959 cells) | Third full pass |
 | slew | 320 ps | none over (signoff electrical) | Second full pass |
-| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Second full pass |
-| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Second full pass (`make check-shift`) |
-| detailed route | no violations | 0 after eight passes, no antenna violation | Second full pass |
+| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Third full pass |
+| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Third full pass (`make check-shift`) |
+| detailed route | no violations | 0 after six passes, no antenna violation | Third full pass |
 | LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Second full pass |
 | DRC | no class beyond a stock block's | passes on 145 of 722 windows; 52,852 markers in 16 stock classes | Second full pass |
-| static IR drop | 2% per rail | not yet reported | Second full pass |
+| static IR drop | 2% per rail | not yet reported by a sign-off run | none |
+| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc, constrained and exceptions pass | Second full pass database (signoff --only, record Third full pass) |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
 | admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 | Second full pass (signoff mutants) |
 | coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Second full pass (signoff coverage) |
-| gate-level simulation | every run on both netlists | 23 of 24 on the final netlist: the stray R fault, fixed after the pass | Second full pass |
-| size | about 50,000 instances planned | 143,858 standard cells in the final database | Second full pass |
+| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Third full pass (signoff gatesim) |
+| size | about 50,000 instances planned | 145,959 standard cells in the final database | Third full pass |
 
 ## RTL freeze
 
@@ -72,25 +73,22 @@ third change followed while it ran:
 | 3ecbf71 | a tracker counts R beats only once its AR has been accepted at the pins | gatesim, registers run (seed 4), final netlist of the first full pass: a stray R beat on the ID of an AR still waiting at the pins was delivered as segment data; the bench now aims such beats and fails on the earlier RTL (document Verification, section Weaknesses) |
 
 The RTL (rtl/, models/ and design.json) is frozen at commit 3ecbf71. The
-next full pass builds it. Later RTL changes need a reason from a report, a
+third full pass builds it. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Status
 
 Every unit is written at full size, and the bench passes its twelve runs.
-The flow has run twice from synthesis to the GDS (records First full pass
-and Second full pass). In the second, the detailed route is clean, slew is
-within its limit by the flow's report, hold on the SI paths and the
-register port outputs of shift mode is repaired at global route, and the
-shift-mode D pins of the register port crossings carry a proved exception.
-Still open are a few hold misses of up to 13.4 ps, one setup path of
-0.19 ps and the shift-mode output hold of scan_out[0] (-80.8 ps), left to
-a timing ECO on the routed database, the clock tree's
-insertion and skew, and the stray R fault that gatesim found, which is
-fixed in the RTL that the next pass builds. Its sign-off run passes
-DRC, LVS, the power grid, electrical limits, crossings, equivalence and the
-proof against the RTL. signoff/pending lists
-every open item with its figure.
+The flow has run three times from synthesis to the GDS (records First,
+Second and Third full pass). In the third, on the frozen RTL, the detailed
+route is clean, setup is met, the shift-mode output hold of the register
+port and scan_out[0] is mended at global route in a shift view, and every
+gate-level run passes on the final netlist. Still open are five hold misses
+of up to 10.4 ps at FF that detailed routing leaves (a timing ECO stage
+mends them on the routed database, but its detailed routing reroutes every
+net, so it is outside the flow), the clock tree's insertion and skew, and
+the whole sign-off run of the third pass, which takes about 3 to 3.5 hours
+here. signoff/pending lists every open item with its figure.
 
 The clock tree misses its insertion target because the tree builder delays
 the ungated registers to match the clock gates' deeper subtrees (record
