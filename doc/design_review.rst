@@ -124,10 +124,10 @@ the run records in runs/ give the tool lines.
      - No late offsets. Regfile read clocks at -100 ps, other macro clocks
        early, tree budgeted at 300 ps.
      - clock report (``make check-clock``) on the final database of the
-       second full pass with extracted parasitics: insertion 461.3 ps at SS,
-       over the limit, skew 88.0 ps at SS and 62.4 ps at FF, 8 of 12
-       scheduled pins within 20 ps of intent (record Second full pass,
-       doc Skew schedule). No late offset is scheduled, and the insertion
+       third full pass with extracted parasitics: insertion 448.9 ps at SS,
+       over the limit, skew 85.5 ps at SS and 57.7 ps at FF, 7 of 12
+       scheduled pins within 20 ps of intent (record Third full pass,
+       doc Skew schedule; the second pass read 461.3 ps and 88.0 ps). No late offset is scheduled, and the insertion
        miss comes from the tree builder's latency balancing (record Clock
        tree experiments).
    * - R14
@@ -136,7 +136,7 @@ the run records in runs/ give the tool lines.
      - high
      - The pairs sit back to back, flush with the east edge.
      - floorplan check, no macro overlap at 52.07% (passes on the placed
-       database of every flow run, in CI, and of both full passes)
+       database of every flow run, in CI, and of the three full passes)
    * - R15
      - M8 runs parallel to the rails, so rails are fed only where M9 crosses,
        and a single feed per bump cannot hold 2% static drop.
@@ -146,28 +146,30 @@ the run records in runs/ give the tool lines.
      - sign-off ir check with feed points from ``flow/bumps.py``: a 50 um
        bump array in a VDD/VSS checkerboard, 16 um pads on M9 feeding each
        strap of their rail that they cross (16 bumps and 54 points a rail);
-       the ir result of the second full pass had not been reported when
-       this was written
+       no ir result yet: the second pass's sign-off run was stopped before
+       the group reported, a partial run of it on that database was stopped
+       for memory, and the third pass's whole run has not been made
    * - R16
      - ASAP7 has no scan flop with an asynchronous reset, and 1,000 to 1,500
        flops need a reset.
      - medium
      - Synchronous reset gated into D of scan flops, from a synchronizer held
        4 cycles. Only the synchronizer keeps an asynchronous reset.
-     - scan check (``make check-scan``) on the final database of the second
+     - scan check (``make check-scan``) on the final database of the third
        full pass: 4 flops without scan, all first stages of the two reset
        synchronizers, and every chain shifts through its length; gatesim
-       passes all twelve runs from four starts on the synthesized netlist
-       and 23 of 24 on the final one, where the registers run shows a stray
-       R fault of the RTL, fixed after the pass
+       (signoff, third full pass) passes all twelve runs on the synthesized
+       and on the final netlist. In the second pass the final netlist's
+       registers run had shown a stray R fault of the RTL, fixed in the
+       frozen RTL
    * - R17
      - SLVT as the first threshold puts 13,000 flops, 26% of cells, in SLVT
        against the 28% cap before any repair.
      - medium
      - Flops and clock buffers are LVT, and SLVT is used only by timing
        repair.
-     - threshold-share report (``make check-vt``): 0.34% SLVT (487 of
-       143,858 cells) on the final database of the second full pass
+     - threshold-share report (``make check-vt``): 0.30% SLVT (439 of
+       145,959 cells) on the final database of the third full pass
    * - S1
      - After pressure falls a busy queue with spilled data keeps spilling its
        arrivals at half rate, so it may never drain.

@@ -170,8 +170,8 @@ The whole sign-off run was not made in this pass. Two partial runs were:
   -j 8 --out build/signoff/pass3``. Size, structure and equiv pass;
   gatesim passes all 24 runs on the synthesized and final netlists (its
   only failing item was the stale pending row of the stray R fault, since
-  removed). The results of slack, electrical and crossings follow below
-  where they had reported.
+  removed). Electrical (13 of 13) and crossings (8 of 8) pass. Slack is
+  open, 34 of 39 items, below. The run took 44 minutes.
 - On the second pass's final database (before this pass overwrote it),
   ``--only sdc,constrained,exceptions,levels,goals,faults -j 4 --out
   build/signoff/probe2``: sdc (22 of 22), constrained (19 of 19) and
@@ -183,6 +183,52 @@ The whole sign-off run was not made in this pass. Two partial runs were:
   exceptions, at about 35 ports a minute (func 74 min, shift 73 min, one
   after the other at -j 4). A whole sign-off run therefore takes about 3
   to 3.5 hours on this block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup worst (ps)
+     - hold worst (ps)
+     - hold endpoints, TNS (ps)
+     - worst hold path
+   * - func SS
+     - +2.8
+     - -2.7
+     - 1, -2.7
+     - scan_in[10] to the SI of admission skid_data[60]
+   * - func TT
+     - met
+     - +0.6
+     - 0
+     -
+   * - func FF
+     - met
+     - -10.4
+     - 102, -198.6
+     - marker_tail[0] to the SI of busy[194]
+   * - shift SS
+     - met
+     - -18.4
+     - 3, -32.4
+     - scan_in[10] to the SI of admission skid_data[60]
+   * - shift TT
+     - met
+     - -7.3
+     - 2, -9.8
+     - as at SS
+   * - shift FF
+     - met
+     - -10.4
+     - 104, -200.6
+     - as in func FF
+
+Output hold in shift mode, -80.8 ps in the second pass, is met at every
+corner. The flow's own report and sign-off agree on func FF (-10.4 ps,
+TNS -198.6 ps). The scan input link ``scan_in[10]`` is repaired at global
+route in the functional clocks only, against the clk_core mean; the shift
+view adds no input budgets, because the port-budget helper refuses a
+second input delay with a reference pin on a port.
 
 A third partial run of clocks, ir, macros and routing on the second
 pass's database was stopped after about an hour, when its routing tiles
@@ -207,3 +253,31 @@ SPEF:
   the register port outputs, which that pass's global route had not
   mended); four rounds left one output under the margin; 244 buffers in
   all.
+
+In the flow's report the worst FF hold path is a scan link between clock leaves: the SI of
+``busy[194]`` on leaf 49 of the register tree takes ``marker_tail[0]`` from
+leaf 48, which hangs under a gate tap of the skew schedule's trunk. Launch
+arrives at 209.6 ps and capture at 261.7 ps, and the one hold buffer that
+global route left on the link gives 17.1 ps against 52 ps of skew. The
+other four are merge-to-output skid links (D pins, -5.5 to -5.0 ps).
+
+Open, largest first
+===================
+
+1. The whole sign-off run of the third pass (about 3 to 3.5 hours here),
+   with the record of runs/signoff.csv; the groups ir, routing, macros and
+   clocks have never reported on this block.
+2. Hold after detailed routing: func FF -10.4 ps (102 endpoints), shift
+   SS -18.4 ps on the scan_in[10] link (3 endpoints), func SS -2.7 ps. Detailed
+   routing took about 20 ps of FF hold from the global-route estimate in
+   all three passes. The ECO stage mends it on the routed database, but its
+   detailed routing reroutes every net; a hold margin of 20 ps at global
+   route put 34,574 endpoints under it in the second pass. Untried: a
+   larger hold margin on the SI pins of scan links between leaves only, or
+   a threshold swap (LVT to RVT, the same footprint) on the short paths,
+   which needs no routing. The scan input links need input budgets in the
+   shift view, which the port-budget helper's one-delay rule rules out in
+   one session.
+3. Clock insertion 448.9 ps at SS (limit 350) and SS skew 85.5 ps (limit
+   80), 5 scheduled pins off their intent: the tree builder's balancing of
+   the gated subtrees.

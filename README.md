@@ -25,8 +25,8 @@ pass has run so far are named in its record. The block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +2.8 ps at SS (flow report on the final database); sign-off TT and FF setup met | Third full pass |
-| hold | closed at SS and FF | not met at FF: -10.4 ps (5 endpoints, flow and sign-off alike), +0.6 ps at TT, +5.2 ps at SS by the flow; shift outputs mended at global route | Third full pass |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +2.8 ps at SS, met in both modes at every corner (signoff slack) | Third full pass |
+| hold | closed at SS and FF | not met: func -2.7 ps at SS (1 endpoint), met at TT, -10.4 ps at FF (102 endpoints); shift -18.4 ps at SS (3, a scan_in link), -7.3 ps at TT, -10.4 ps at FF (104); shift output hold met | Third full pass (signoff slack) |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
@@ -37,7 +37,7 @@ pass has run so far are named in its record. The block is not signed off.
 | scheduled offsets | within +/-110 ps, achieved within 20 ps | 7 of 12 within 20 ps at SS; a regfile read and a landing clock at -127.5 ps, a regfile write clock at -25.0 ps, the tag clocks at -27.5 and -80.6 ps against -60 are not | Third full pass |
 | hold buffers | under 10% of cell area | 4.65% (14,648 buffers, 1,067.84 of 22,944.97 um2) | Third full pass |
 | SLVT share | 28% of cells at most | 0.30% (439 of 145,959 cells) | Third full pass |
-| slew | 320 ps | none over (signoff electrical) | Second full pass |
+| slew | 320 ps | none over (signoff electrical) | Third full pass |
 | scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Third full pass |
 | shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Third full pass (`make check-shift`) |
 | detailed route | no violations | 0 after six passes, no antenna violation | Third full pass |
@@ -83,8 +83,9 @@ The flow has run three times from synthesis to the GDS (records First,
 Second and Third full pass). In the third, on the frozen RTL, the detailed
 route is clean, setup is met, the shift-mode output hold of the register
 port and scan_out[0] is mended at global route in a shift view, and every
-gate-level run passes on the final netlist. Still open are five hold misses
-of up to 10.4 ps at FF that detailed routing leaves (a timing ECO stage
+gate-level run passes on the final netlist. Still open are hold misses of
+up to 10.4 ps at FF (102 endpoints) and 18.4 ps on a scan input link at SS
+in shift mode, which detailed routing leaves (a timing ECO stage
 mends them on the routed database, but its detailed routing reroutes every
 net, so it is outside the flow), the clock tree's insertion and skew, and
 the whole sign-off run of the third pass, which takes about 3 to 3.5 hours
