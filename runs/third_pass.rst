@@ -226,9 +226,9 @@ The whole sign-off run was not made in this pass. Two partial runs were:
 Output hold in shift mode, -80.8 ps in the second pass, is met at every
 corner. The flow's own report and sign-off agree on func FF (-10.4 ps,
 TNS -198.6 ps). The scan input link ``scan_in[10]`` is repaired at global
-route in the functional clocks only, against the clk_core mean; the shift
-view adds no input budgets, because the port-budget helper refuses a
-second input delay with a reference pin on a port.
+route in the functional clocks only, against the clk_core mean: the shift
+view adds output budgets but no input budgets, so in it the scan inputs,
+whose functional budgets refer to the stopped clk_core, are not timed.
 
 A third partial run of clocks, ir, macros and routing on the second
 pass's database was stopped after about an hour, when its routing tiles
@@ -276,8 +276,11 @@ Open, largest first
    larger hold margin on the SI pins of scan links between leaves only, or
    a threshold swap (LVT to RVT, the same footprint) on the short paths,
    which needs no routing. The scan input links need input budgets in the
-   shift view, which the port-budget helper's one-delay rule rules out in
-   one session.
+   shift view: added with ``-add_delay``, which the port-budget helper
+   allows, they showed the ``scan_in[10]`` link at +3.7 ps against the 10 ps
+   margin on this pass's global-route database (trial after the pass). The
+   change waits for the next pass, so that the build of this pass stays the
+   one that its sign-off run will judge.
 3. Clock insertion 448.9 ps at SS (limit 350) and SS skew 85.5 ps (limit
    80), 5 scheduled pins off their intent: the tree builder's balancing of
    the gated subtrees.
