@@ -151,8 +151,8 @@ standard-cell area in um2 without macros.
        route; the timing ECO stopped and left out)
      - +2.8
      - 0
-     - +5.2 (SS), -10.4 (FF)
+     - -2.7 (SS), -10.4 (FF), signoff
      - 0
      - 0 after detailed route
-     - see record
+     - 22,945
      - Third full pass
