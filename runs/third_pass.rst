@@ -284,3 +284,8 @@ Open, largest first
 3. Clock insertion 448.9 ps at SS (limit 350) and SS skew 85.5 ps (limit
    80), 5 scheduled pins off their intent: the tree builder's balancing of
    the gated subtrees.
+
+A run of ``--only macros,clocks,routing,ir -j 6 --out build/signoff/pass3b``
+on this pass's final database, started after the other partial runs, had
+reported no group after 50 minutes (five of six timing sessions done, the
+routing tiles and the power estimate under way) when the session ended.
