@@ -288,4 +288,4 @@ Open, largest first
 A run of ``--only macros,clocks,routing,ir -j 6 --out build/signoff/pass3b``
 on this pass's final database, started after the other partial runs, had
 reported no group after 50 minutes (five of six timing sessions done, the
-routing tiles and the power estimate under way) when the session ended.
+routing tiles and the power estimate under way) when it was stopped.
