@@ -731,6 +731,19 @@ offset leaves about 690 ps after the read. Paths that need more than about
 pin band to a macro gets a register near the band and another near the
 macro.
 
+Hold closure
+------------
+
+Hold is repaired with delay buffers after the clock tree and at global
+route, at SS and FF, in the functional mode and in a shift view. Global-route
+parasitics overstate the clock wires' capacitance, because the clock rule
+doubles their spacing, so the routed block loses some hold at FF that the
+estimate did not show. Those misses are mended on the routed database by
+moving cells of the failing paths from LVT to their RVT twins, which the kit
+draws alike but for the threshold layer: no wire changes. A setup miss at
+that stage moves cells to their SLVT twins. RVT cells appear only through
+this step; SLVT stays within its share.
+
 Ports
 -----
 

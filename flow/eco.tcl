@@ -1,33 +1,38 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, without routing
 #
-# Global-route parasitics leave a few endpoints that miss hold by some
-# picoseconds once the wires are routed (second full pass: -13.4 ps at SS
-# and -6.8 ps at FF on scan inputs, and one setup path at -0.19 ps). This
-# stage extracts the routed wires, reads the functional constraints at both
-# corners and then the shift view (flow/views.tcl), and mends what misses:
-#   - setup: cells on a failing path move to their SLVT twin, which has the
-#     same footprint and pins, so no wire changes;
-#   - hold: a delay buffer goes in front of each failing register pin or
-#     output port (after its driver, where the port is the only load), the
-#     new cells are legalised with every other cell locked, and only the
-#     nets that changed are routed again.
+# Global-route parasitics overstate the clock wires' capacitance (the
+# clock rule doubles their spacing, which the per-layer estimate does not
+# see), so the ungated register leaves come out about 30 ps earlier after
+# extraction at FF, the gated and macro leaves only about 15 ps earlier.
+# In the third full pass that moved FF hold by -2.5 ps on average and by
+# -21 ps or worse on 1% of the endpoints, and 102 endpoints missed hold at
+# sign-off by up to 10.4 ps, although global-route repair had left all but
+# two above 10 ps. A wider margin there would have buffered about 36,000
+# endpoints (18,000 sit between 10 and 15 ps).
+#
+# This stage therefore extracts the routed wires, reads the functional
+# constraints at both corners and then the shift view (flow/views.tcl), and
+# mends what misses by exchanging cells for their twins at another
+# threshold voltage. The kit draws the three flavours of a cell alike but
+# for the threshold layer, so no wire changes and no net is routed again:
+#   - setup: cells on a failing path move from LVT to their SLVT twin;
+#   - hold: cells on a failing path move from LVT or SLVT to their RVT
+#     twin, the slowest first, where the setup slack through the cell
+#     leaves room for the slower twin.
+# The twins' abstracts are compared before a swap; a pair that differs in
+# anything but its name and threshold layer is refused.
 # Every figure goes to the log and to reports/5_3_eco.txt. With nothing to
 # mend, the database is written unchanged.
-#
-# The routing step does not yet work as meant: after the incremental global
-# route every net has a guide, and detailed routing routes them all again
-# over their own wires (third full pass: 2,232,078 violations at 30% of the
-# first pass, when it was stopped). The stage is therefore outside the chain
-# to the final database (flow/flow.mk); its edits and figures stand.
 
 source flow/corners.tcl
 source flow/guards.tcl
 source flow/views.tcl
+source flow/rvt.tcl
 read_db $results/5_2_route.odb
+read_rvt_abstracts
 apply_stage_settings
 set ::clock_tree_built 1
 read_constraints
-
 
 set block [ord::get_db_block]
 set eco_report [open $reports/5_3_eco.txt w]
@@ -43,75 +48,137 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_3_eco_routed.spef
 read_routed_spef $results/5_3_eco_routed.spef
 
-# Margins kept at this stage: sign-off's flat timing read hold up to about
-# 5 ps worse than the flow on the first full pass's paths.
-set hold_margin 5.0
+# Margins kept at this stage. The final stage extracts again and its
+# figures matched sign-off's to 0.1 ps in the third full pass.
+set hold_margin 3.0
 set setup_margin 1.0
-set hold_cell BUFx2_ASAP7_75t_L
+# Setup slack that a hold swap must leave through the cell: the RVT twin is
+# slower at SS by about its own delay again in the worst case, so the guard
+# is twice the cell's delay on the hold path plus a fixed reserve.
+set setup_reserve 15.0
 
+# Worst setup and hold slack of each scene, read from the worst path as the
+# path reports have it (sta::worst_slack kept a stale figure here after
+# input delays were added)
 proc scene_slacks {} {
   set text {}
   foreach scene [all_timing_scenes] {
-    lappend text [format "%s setup %.1f hold %.1f" $scene \
-      [sta::worst_slack -scene $scene -max] [sta::worst_slack -scene $scene -min]]
+    set slacks {}
+    foreach min_max {max min} {
+      # one worst path for each path group
+      set worst ""
+      foreach path [find_timing_paths -path_delay $min_max -scenes $scene] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend slacks [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+    }
+    lappend text [format "%s setup %s hold %s" $scene {*}$slacks]
   }
   return [join $text ", "]
 }
 
-# Failing endpoints of one check, as {name {slack pin}} with the worst
-# slack over every scene; pin is the timer's object, or "" for a port.
-proc failing_endpoints {min_max margin} {
+# Twin master of an instance at another threshold, or NULL. The twins'
+# abstracts must agree in everything but the name and threshold layer.
+proc twin_master {inst flavour} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} [$master getName] -> base]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL" || $twin eq $master} {
+    return NULL
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return NULL
+    }
+    set a [$mterm getBBox]
+    set b [$other getBBox]
+    if {[$a xMin] != [$b xMin] || [$a yMin] != [$b yMin] || [$a xMax] != [$b xMax] || [$a yMax] != [$b yMax]} {
+      return NULL
+    }
+  }
+  return $twin
+}
+
+# Failing endpoints over the scenes, as a dict of endpoint name to
+# {slack choice}, where choice is what the given procedure makes of the
+# endpoint's worst path. The timer's path objects last only until its next
+# search (a slack query included), so each path is first copied as a list of
+# points {pin port output arrival}, and judged after the searches.
+proc failing_endpoints {min_max margin judge} {
   set worst [dict create]
   foreach scene [all_timing_scenes] {
     foreach path [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $margin] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
+      set name [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
-      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
-        dict set worst $name [list $slack [expr {[$pin is_top_level_port] ? "" : $pin}]]
+      if {[dict exists $worst $name] && $slack >= [lindex [dict get $worst $name] 0]} {
+        continue
       }
+      set points {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set port [$pin is_top_level_port]
+        lappend points [list [get_full_name $pin] $port \
+          [expr {!$port && [get_property $pin direction] eq "output"}] [get_property $point arrival]]
+      }
+      dict set worst $name [list $slack $points]
     }
+  }
+  dict for {name found} $worst {
+    dict set worst $name [list [lindex $found 0] [$judge [lindex $found 1]]]
   }
   return $worst
 }
 
 eco_note "before: [scene_slacks]"
 
-# Global routing follows every edit from here on, so that only the nets
-# that change are routed again.
-global_route -start_incremental
-
 # setup: SLVT twins along each failing path
+proc setup_choice {points} {
+  set cells {}
+  foreach point $points {
+    lassign $point pin_name port output arrival
+    if {!$output} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {DFF|SDF|ICG|DHL|DLL} $master] || ![string match *_ASAP7_75t_L $master]} {
+      continue
+    }
+    if {[twin_master $inst SL] ne "NULL"} {
+      lappend cells [$inst getName]
+    }
+  }
+  return $cells
+}
 set swapped {}
 for {set round 1} {$round <= 3} {incr round} {
-  set failing [failing_endpoints max $setup_margin]
+  set failing [failing_endpoints max $setup_margin setup_choice]
   if {![dict size $failing]} {
     break
   }
   eco_note "setup round $round: [dict size $failing] endpoints under $setup_margin ps"
+  set cells {}
+  dict for {name found} $failing {
+    lappend cells {*}[lindex $found 1]
+  }
   set changed 0
-  foreach scene [all_timing_scenes] {
-    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $setup_margin] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {DFF|SDF|ICG|DHL|DLL} $base]} {
-          continue
-        }
-        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-        if {$twin eq "NULL"} {
-          continue
-        }
-        $inst swapMaster $twin
-        lappend swapped [$inst getName]
-        incr changed
-      }
+  foreach name [lsort -unique $cells] {
+    set inst [$block findInst $name]
+    set twin [twin_master $inst SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      lappend swapped $name
+      incr changed
     }
   }
   if {!$changed} {
@@ -120,121 +187,122 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 eco_note "setup: [llength $swapped] cells moved to SLVT: [lrange $swapped 0 20]"
 
-# hold: delay buffers in front of failing register pins and output ports
-proc mend_hold {view} {
-  global block hold_margin hold_cell added touched_nets
-  for {set round 1} {$round <= 4} {incr round} {
-    set failing [failing_endpoints min $hold_margin]
-    set pins {}
-    dict for {name found} $failing {
-      lassign $found slack pin
-      lappend pins $name $slack $pin
+# Setup slack through each cell output, read in the functional view and
+# kept for the shift rounds, where the functional clocks are stopped.
+proc functional_setup_slack {pin} {
+  global setup_cache shift_view
+  set name [get_full_name $pin]
+  if {$shift_view} {
+    if {![dict exists $setup_cache $name]} {
+      return -1e9
     }
-    if {![llength $pins]} {
+    return [dict get $setup_cache $name]
+  }
+  return [get_property $pin slack_max]
+}
+
+# hold: RVT twins along each failing path, one cell per path and round,
+# the slowest cell whose setup slack leaves room for the change
+proc hold_choice {points} {
+  global setup_reserve
+  set best ""
+  set best_weight -1
+  set previous ""
+  set index -1
+  foreach point $points {
+    lassign $point pin_name port output arrival
+    set delay [expr {$previous eq "" ? 0 : $arrival - $previous}]
+    set previous $arrival
+    incr index
+    if {!$output} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    # The launching register (the path's first point) counts at a quarter
+    # of its delay, so that it is taken last: its clock-to-output delay
+    # serves every path from it.
+    set launch [expr {$index == 0}]
+    if {[regexp {ICG} $master] || [string match *_ASAP7_75t_R $master]} {
+      continue
+    }
+    if {[twin_master $inst R] eq "NULL"} {
+      continue
+    }
+    if {[functional_setup_slack $pin] < 2.0 * $delay + $setup_reserve} {
+      continue
+    }
+    set weight [expr {$launch ? $delay / 4.0 : $delay}]
+    if {$weight > $best_weight} {
+      set best [$inst getName]
+      set best_weight $weight
+    }
+  }
+  return $best
+}
+
+proc mend_hold {view} {
+  global hold_margin block slowed
+  for {set round 1} {$round <= 8} {incr round} {
+    set failing [failing_endpoints min $hold_margin hold_choice]
+    if {![dict size $failing]} {
       return
     }
-    eco_note "hold $view round $round: [expr {[llength $pins] / 3}] endpoints under $hold_margin ps"
-    foreach {name slack pin} $pins {
-      set index [llength $added]
-      if {$pin eq ""} {
-        # An output port: the buffer goes after the port's driver, when the
-        # port is the net's only load.
-        set bterm [$block findBTerm $name]
-        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-        set loads 0
-        if {$net ne "NULL"} {
-          foreach net_pin [$net getITerms] {
-            if {[$net_pin isInputSignal]} {
-              incr loads
-            }
-          }
-        }
-        if {$net eq "NULL" || $loads > 0 || [llength [$net getBTerms]] != 1} {
-          eco_note [format "  %s %.1f ps: a port that shares its net, left as it is" $name $slack]
-          continue
-        }
-        insert_buffer -buffer_cell $hold_cell -net [$net getName] \
-          -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-      } else {
-        set iterm [sta::sta_to_db_pin $pin]
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [list $x $y] \
-          -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    eco_note "hold $view round $round: [dict size $failing] endpoints under $hold_margin ps"
+    set changed 0
+    set done {}
+    dict for {name found} $failing {
+      lassign $found slack choice
+      if {$choice eq "" || [dict exists $done $choice]} {
+        continue
       }
-      # insert_buffer adds a number to the names that it is given, so the
-      # new buffer is found as the driver of the endpoint's net.
-      set end_net [expr {$pin eq "" ? [$bterm getNet] : [[sta::sta_to_db_pin $pin] getNet]}]
-      set buffer NULL
-      foreach net_pin [$end_net getITerms] {
-        if {[$net_pin isOutputSignal]} {
-          set buffer [$net_pin getInst]
-        }
-      }
-      if {$buffer eq "NULL" || ![string match eco_hold_${index}* [$buffer getName]]} {
-        utl::error FLW 92 "no ECO buffer eco_hold_$index drives $name after insert_buffer"
-      }
-      lappend added [$buffer getName]
-      foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin getSigType] eq "SIGNAL" && [$buffer_pin getNet] ne "NULL"} {
-          lappend touched_nets [[$buffer_pin getNet] getName]
-        }
-      }
-      eco_note [format "  %s %.1f ps: %s" $name $slack [$buffer getName]]
+      dict set done $choice 1
+      set inst [$block findInst $choice]
+      set from [[$inst getMaster] getName]
+      $inst swapMaster [twin_master $inst R]
+      lappend slowed $choice
+      incr changed
+      eco_note [format "  %s %.1f ps: %s %s to RVT" $name $slack $choice $from]
+    }
+    if {!$changed} {
+      break
     }
   }
-  set left [dict size [failing_endpoints min $hold_margin]]
-  if {$left} {
-    eco_note "hold $view: $left endpoints still under $hold_margin ps after four rounds"
+  set left [failing_endpoints min $hold_margin hold_choice]
+  if {[dict size $left]} {
+    eco_note "hold $view: [dict size $left] endpoints still under $hold_margin ps"
+    dict for {name found} $left {
+      eco_note [format "  left: %s %.1f ps" $name [lindex $found 0]]
+    }
   }
 }
-set added {}
-set touched_nets {}
+
+set slowed {}
+set shift_view 0
 mend_hold functional
 eco_note "after the functional rounds: [scene_slacks]"
-# The shift view comes last, since it can't be taken off again.
+
+# Keep every cell output's functional setup slack for the shift rounds.
+set setup_cache [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  dict set setup_cache [get_full_name $pin] [get_property $pin slack_max]
+}
+
+# The shift view comes last, since it can't be taken off again. Sign-off's
+# shift mode budgets the inputs from scan_clk as well; the view of the
+# global-route stage leaves them out, and the scan_in[10] link missed shift
+# hold by 18.4 ps at SS in the third full pass. The budgets go beside the
+# functional ones (-add_delay, which the port-budget helper allows).
 read_shift_view
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay \
+  [get_ports -filter "direction == input" {seg_* axi_* cfg_* scan_in*}]
+set shift_view 1
 eco_note "shift view: [scene_slacks]"
 mend_hold shift
-eco_note "hold: [llength $added] delay buffers"
+eco_note "hold: [llength [lsort -unique $slowed]] cells moved to RVT"
+eco_note "after the edits, in the shift view: [scene_slacks]"
 
-if {[llength $added]} {
-  # Only the new cells move: every other cell is locked while the rows are
-  # legalised.
-  set unlocked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      if {[lsearch -exact $added [$inst getName]] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend unlocked $inst
-      }
-    }
-  }
-  detailed_placement
-  foreach inst $unlocked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name [lsort -unique $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 91 "ECO net $name not found"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-  check_placement -verbose
-  global_connect
-  require_supplies
-}
 file delete $results/5_3_eco_routed.spef
-
-# The new nets have no parasitics here; the final stage extracts the whole
-# block again and reports its slack (report_stage 6_final).
-eco_note "after the edits, in the shift view, new nets without parasitics: [scene_slacks]"
 close $eco_report
 write_db $results/5_3_eco.odb

@@ -2,7 +2,9 @@
 
 source flow/corners.tcl
 source flow/guards.tcl
-read_db $results/5_2_route.odb
+source flow/rvt.tcl
+read_db $results/5_3_eco.odb
+read_rvt_abstracts
 apply_stage_settings
 set ::clock_tree_built 1
 read_constraints
@@ -10,8 +12,9 @@ read_constraints
 # fill
 # Decaps carry M1 shapes of their own and would meet the routed M1, so the
 # rows are filled with plain fillers after routing. A gap next to an SLVT
-# cell takes an SLVT filler, so both flavours are offered.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# or RVT cell takes a filler of its flavour, so all three are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 require_supplies

@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   $(ORFS_DIRS)
 
-.PHONY: synth floorplan place place-image power-sources tree cts grt route eco final gds route-image
+.PHONY: synth floorplan place place-image power-sources tree cts grt route eco final gds route-image handoff
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk --setting "$(DONT_USE_CELLS)"
@@ -144,14 +144,10 @@ route: grt
 	  $(STAMP) write $(FLOW_BUILD)/route.stamp $(ROUTE_INPUTS); \
 	fi
 
-# timing ECO on the routed database: SLVT twins on setup misses, delay
-# buffers on hold misses, and the changed nets routed again
-# Not in the chain to the final database. In the third full pass the edits
-# went in (377 hold buffers), but detailed routing took guides for every
-# net after the incremental global route and rerouted them over their own
-# wires: 2,232,078 violations at 30% of its first pass, when it was
-# stopped. An ECO here costs a whole detailed route until that is solved.
-ECO_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/eco.tcl constraints/func.sdc
+# timing ECO on the routed database: cells on failing paths move to their
+# twins at another threshold voltage (SLVT for setup, RVT for hold). The
+# twins are drawn alike, so no net is routed again (flow/eco.tcl).
+ECO_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/rvt.tcl flow/eco.tcl constraints/func.sdc
 ECO_DB = $(FLOW_RESULTS)/5_3_eco.odb
 
 eco: route
@@ -159,26 +155,26 @@ eco: route
 	  echo "eco: up to date"; \
 	else \
 	  rm -f $(FLOW_BUILD)/eco.stamp && \
-	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(ROUTE_CORES) \
-	    $(OPENROAD) -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl && \
+	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(NUM_CORES) \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl && \
 	  $(STAMP) write $(FLOW_BUILD)/eco.stamp $(ECO_INPUTS); \
 	fi
 
 # fill, final database, parasitics and GDS
-# The SLVT views are added for the stream alone, because synthesis reads LVT
+# The SLVT and RVT views are added for the stream alone, because synthesis reads LVT
 # only. Both DEF and GDS are written in the results folder, where the
 # layer file finds its LEFs.
-FINAL_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/final.tcl constraints/func.sdc
+FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp flow/corners.tcl flow/guards.tcl flow/rvt.tcl flow/final.tcl constraints/func.sdc
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-final: route
+final: eco
 	@if $(STAMP) fresh $(FLOW_BUILD)/final.stamp $(FINAL_INPUTS) --output $(FINAL_DB) --output $(FINAL_GDS); then \
 	  echo "final: up to date"; \
 	else \
 	  rm -f $(FLOW_BUILD)/final.stamp $(FINAL_GDS) && \
 	  $(OPENROAD_STAGE) -log $(FLOW_LOGS)/6_final.log flow/final.tcl && \
-	  $(ORFS) ASAP7_USE_VT="LVT SLVT" do-gds && \
+	  $(ORFS) ASAP7_USE_VT="LVT SLVT RVT" do-gds && \
 	  $(STAMP) write $(FLOW_BUILD)/final.stamp $(FINAL_INPUTS); \
 	fi
 
@@ -192,3 +188,19 @@ route-image: final
 # feed points of the bump array for the sign-off drop analysis
 power-sources: floorplan
 	$(OPENROAD) -python -no_init flow/bumps.py $(FLOORPLAN_DB) signoff/power_sources.toml
+
+# hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF (functional
+# mode, one session per corner), netlist, SPEF and the SDC of both modes
+HANDOFF_DIR = build/handoff
+HANDOFF_VIEW_RUN = FLOW_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) NUM_CORES=$(NUM_CORES) \
+  $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+
+handoff: final
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=abstract $(HANDOFF_VIEW_RUN) -log $(HANDOFF_DIR)/abstract.log flow/handoff.tcl
+	for corner in SS TT FF; do \
+	  HANDOFF_VIEW=$$corner $(HANDOFF_VIEW_RUN) -log $(HANDOFF_DIR)/liberty_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	cp $(FINAL_GDS) $(FINAL_DB:.odb=.v) $(FINAL_DB:.odb=.spef) constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp doc/skew_schedule.rst flow/skew_schedule.csv $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
