@@ -160,3 +160,18 @@ The block is handed off as GDS, a LEF abstract, a Liberty timing view, the
 netlist, SPEF and SDC for the functional and shift modes. The skew schedule
 with intended and achieved offsets at both corners and the hold-buffer area
 goes with them.
+
+``make handoff`` writes them to ``build/handoff/``:
+
+- ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` of the final database;
+- ``farsund_sbm.lef``, the abstract, with every occupied layer blocked;
+- ``farsund_sbm_SS.lib``, ``_TT.lib`` and ``_FF.lib``, functional-mode
+  timing models, each written in a session that reads only its own corner's
+  libraries;
+- ``farsund_sbm_func.sdc`` and ``farsund_sbm_shift.sdc``, each mode's
+  constraints as the timer holds them. The sources in ``constraints/`` take
+  their port budgets from the mean clock arrival at the port registers
+  through a helper of the sign-off tool; the written files carry the
+  resolved reference pins instead, and need no helper. The commented sources
+  are in ``source/``;
+- ``skew_schedule.rst`` and ``skew_schedule.csv``.

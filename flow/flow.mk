@@ -190,17 +190,19 @@ power-sources: floorplan
 	$(OPENROAD) -python -no_init flow/bumps.py $(FLOORPLAN_DB) signoff/power_sources.toml
 
 # hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF (functional
-# mode, one session per corner), netlist, SPEF and the SDC of both modes
+# mode, one session per corner), netlist, SPEF, the constraints of both
+# modes as the timer holds them (with their commented sources in source/),
+# and the skew schedule
 HANDOFF_DIR = build/handoff
 HANDOFF_VIEW_RUN = FLOW_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) NUM_CORES=$(NUM_CORES) \
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 
 handoff: final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=abstract $(HANDOFF_VIEW_RUN) -log $(HANDOFF_DIR)/abstract.log flow/handoff.tcl
-	for corner in SS TT FF; do \
-	  HANDOFF_VIEW=$$corner $(HANDOFF_VIEW_RUN) -log $(HANDOFF_DIR)/liberty_$$corner.log flow/handoff.tcl || exit 1; \
+	for view in abstract func shift SS TT FF; do \
+	  HANDOFF_VIEW=$$view $(HANDOFF_VIEW_RUN) -log $(HANDOFF_DIR)/$$view.log flow/handoff.tcl || exit 1; \
 	done
-	cp $(FINAL_GDS) $(FINAL_DB:.odb=.v) $(FINAL_DB:.odb=.spef) constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FINAL_DB:.odb=.v) $(FINAL_DB:.odb=.spef) $(HANDOFF_DIR)/
 	cp doc/skew_schedule.rst flow/skew_schedule.csv $(HANDOFF_DIR)/
+	mkdir -p $(HANDOFF_DIR)/source && cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/source/
 	ls -l $(HANDOFF_DIR)

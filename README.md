@@ -135,8 +135,9 @@ rumur (Debian package `rumur`).
 | `make place` | synthesis, floorplan, power grid and placement into build/flow/ |
 | `make tree` | the clock tree and the skew schedule (`4_2_schedule.odb`) |
 | `make cts` | leaf balance, scan chains laid again by clock leaf, repair at SS and FF (`4_cts.odb`) |
-| `make grt`, `make route`, `make final` | global route and repair (functional view, then the shift view), detailed route, fill, parasitics and GDS (`6_final.odb`, `6_final.gds`) |
-| `make eco` | the timing ECO on the extracted routed database (`5_3_eco.odb`, figures in `build/flow/reports/5_3_eco.txt`); outside the chain to the final database, because its detailed routing reroutes every net (see flow/flow.mk) |
+| `make grt`, `make route`, `make final` | global route and repair (functional view, then the shift view), detailed route, then (after `make eco`) fill, parasitics and GDS (`6_final.odb`, `6_final.gds`) |
+| `make eco` | the timing ECO on the extracted routed database: cells on failing paths move to their threshold twins (RVT for hold, SLVT for setup), which the kit draws alike, so nothing is routed again (`5_3_eco.odb`, figures in `build/flow/reports/5_3_eco.txt`); the final stage reads its database |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF (one session per corner), netlist, SPEF, the SDC of both modes and the skew schedule |
 | `make signoff` | the flow to GDS, then `signoff run signoff/farsund_sbm.toml` with every check in both modes, then `make checks` on the final database with its parasitics; fails if either part fails |
 | `make signoff RECORD=1` | the same, and the sign-off run writes its figures to runs/signoff.csv |
 | `make power-sources` | writes signoff/power_sources.toml, the bump-array feed points, from the floorplan |
