@@ -43,9 +43,11 @@ proc eco_note {text} {
   utl::info FLW 90 $text
 }
 
-# parasitics of the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_3_eco_routed.spef
+# parasitics of the routed wires, extracted in a session of their own
+# (flow/eco_extract.tcl): extraction here would drop the router's patches
+# from the database that this stage writes. In the first run of this stage
+# it did, and sign-off's LVS found 33 patches of the database missing from
+# the GDS.
 read_routed_spef $results/5_3_eco_routed.spef
 
 # Margins kept at this stage. The final stage extracts again and its

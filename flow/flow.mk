@@ -147,7 +147,7 @@ route: grt
 # timing ECO on the routed database: cells on failing paths move to their
 # twins at another threshold voltage (SLVT for setup, RVT for hold). The
 # twins are drawn alike, so no net is routed again (flow/eco.tcl).
-ECO_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/rvt.tcl flow/eco.tcl constraints/func.sdc
+ECO_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/rvt.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc
 ECO_DB = $(FLOW_RESULTS)/5_3_eco.odb
 
 eco: route
@@ -155,6 +155,8 @@ eco: route
 	  echo "eco: up to date"; \
 	else \
 	  rm -f $(FLOW_BUILD)/eco.stamp && \
+	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(NUM_CORES) \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_LOGS)/5_3_eco_extract.log flow/eco_extract.tcl && \
 	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(NUM_CORES) \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl && \
 	  $(STAMP) write $(FLOW_BUILD)/eco.stamp $(ECO_INPUTS); \
