@@ -8,7 +8,7 @@ import re
 import sys
 
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
-THRESHOLDS = ["LVT", "SLVT"]
+THRESHOLDS = ["LVT", "SLVT", "RVT"]
 
 # values of the ff variables while clear and preset are both active
 CLEAR_PRESET_VALUES = {"L": "1'b0", "H": "1'b1", "N": None, "T": None, "X": "1'bx"}

@@ -4,13 +4,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CHECK_CORNER)
 set macro_masters {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64 fakeram7_256x256}
 
-# libraries of the corner, as the flow reads them
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT SLVT} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+# libraries of the corner, at the platform's issues
+foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+  foreach vt {LVT SLVT RVT} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib*]
   }
 }
-read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*] 0]
 foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }

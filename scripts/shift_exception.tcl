@@ -10,16 +10,15 @@ proc fail {message} {
 
 # libraries and design
 set seq_libraries {}
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT SLVT} {
-    set library [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+  foreach vt {LVT SLVT RVT} {
+    set library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${issue}.lib*]
     read_liberty $library
     if {$group eq "SEQ"} {
       lappend seq_libraries $library
     }
   }
 }
-read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*] 0]
 foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
