@@ -145,10 +145,11 @@ the run records in runs/ give the tool lines.
        regfile, and feed points modelled as bump footprints on a 50 um pitch.
      - sign-off ir check with feed points from ``flow/bumps.py``: a 50 um
        bump array in a VDD/VSS checkerboard, 16 um pads on M9 feeding each
-       strap of their rail that they cross (16 bumps and 54 points a rail);
-       no ir result yet: the second pass's sign-off run was stopped before
-       the group reported, a partial run of it on that database was stopped
-       for memory, and the third pass's whole run has not been made
+       strap of their rail that they cross (16 bumps and 54 points a rail).
+       The third full pass's whole sign-off run fails it: 20.9% on VDD and
+       22.6% on VSS against 2%, worst at the west regfiles, with about two
+       fifths of each rail's nodes over the limit, so the fault stands and
+       the grid needs an intermediate strap layer over the rows
    * - R16
      - ASAP7 has no scan flop with an asynchronous reset, and 1,000 to 1,500
        flops need a reset.

@@ -148,11 +148,21 @@ standard-cell area in um2 without macros.
      - Second full pass
    * - third full pass
      - final database and GDS (RTL of commit 3ecbf71, shift view at global
-       route; the timing ECO stopped and left out)
+       route; the buffer ECO stopped and left out); whole sign-off run
      - +2.8
      - 0
      - -2.7 (SS), -10.4 (FF), signoff
      - 0
-     - 0 after detailed route
+     - 0 after detailed route; DRC passes on 145 of 722 windows
      - 22,945
      - Third full pass
+   * - threshold ECO
+     - the third pass's routed database, 426 cells to RVT, final database
+       and GDS
+     - +2.8
+     - 0
+     - func met; shift -4.4 (SS), signoff
+     - 0
+     - no wire changed
+     - 22,945
+     - Threshold ECO

@@ -163,7 +163,76 @@ database (log ``build/checks/checks.log``):
 Sign-off groups
 ===============
 
-The whole sign-off run was not made in this pass. Two partial runs were:
+Whole run
+---------
+
+``make signoff RECORD=1 THREADS=8`` on the build folder of this pass, whose
+stamps matched the committed files of commit 6c595f0 (every stage up to
+date, so it went straight to sign-off): ``signoff run
+signoff/farsund_sbm.toml -j 8 --record --out build/signoff/full`` beside
+``make -k checks`` on the final database. The sign-off process ran from
+02:12 to 06:25 (4 h 13 min) and ended ``SIGNOFF FAIL``: 23 groups passed;
+macros, routing and record failed only on their pending rows, which nothing
+failed under any more (the rows are removed); ir, slack and clocks are open.
+It wrote runs/signoff.csv (18 figures). The make process around it was
+ended at about 06:11 by a kill aimed at another run, while ir ran; the
+sign-off process itself ran on to its verdict, and the project checks had
+ended at 02:30 (``build/checks/checks.log``, results above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, size, structure, design, bench, coverage, mutants, equiv,
+       rtl, crossings, placement, grid, power, electrical, parasitics,
+       corners, sdc, constrained, exceptions, goals, drc, lvs
+     - pass; rtl by proof (every output, register, clock, reset and
+       macro input of the final netlist proved equal to the RTL);
+       gatesim 24 of 24; mutants 27 of 30 and 20 of 20;
+       coverage 99.79% of lines and 99.74% of branches; power 101.7 mW
+       (70.7 mW in the macros) on test=workload at TT; sdc 22 of 22,
+       constrained 19 of 19, exceptions 3 of 3 (17 exceptions, 548
+       endpoints)
+   * - drc
+     - pass on 145 of the die's 722 windows: 0 markers in judged rules;
+       53,711 markers in 16 rules that stock blocks break too
+   * - lvs
+     - pass: 0 shorts, 0 of 148,104 nets open, 0 of 2,571 ports without
+       their label, no wire of the database missing from the GDS (the kit
+       has no LVS deck: metal and vias traced to the cells' pins)
+   * - routing
+     - 0 violations, 0 opens of 148,102 signal nets, 0 shorts; nothing
+       above M7 for signals or above M9 for supplies
+   * - macros
+     - all four macro types inside, on grid, without overlap, supplies
+       and views consistent
+   * - slack
+     - open, 34 of 39 items: as in the table below, unchanged from the
+       partial run
+   * - clocks
+     - open, 11 of 13: clock-pin slew at TT 78.8 ps against 60 ps on 258 of
+       34,050 pins (worst ``u_refetch.u_merge.g_read[3].data[306]``), in
+       both modes; port skew passes everywhere (clk_core 39.4 ps against
+       53.3 ps at SS)
+   * - ir
+     - open: static drop 20.9% on VDD (146 mV) and 22.6% on VSS (158 mV)
+       against 2%, worst at the pins of the two state regfiles on the west
+       edge; 41% of the VDD nodes and 42% of the VSS nodes over 2%, the
+       west-edge rows at about 13%; average drop 15.5 mV (VDD) and 18.1 mV
+       (VSS)
+   * - levels, faults, frozen, rebuilt, antenna
+     - not applicable (no hardened block, no fault listed, nothing frozen,
+       no rebuilt view, no antenna rules in the kit)
+
+The timing audits behind sdc, constrained and exceptions took most of the
+time: func from 03:14 to 04:29 and shift from 04:29 to about 05:50, one
+after the other; the routing tiles and the drop analysis came last.
+
+Partial runs
+------------
+
+Before the whole run two partial runs were made:
 
 - On the third pass's final database, ``signoff run
   signoff/farsund_sbm.toml --only slack,gatesim,electrical,crossings,equiv,structure,size
@@ -177,12 +246,9 @@ The whole sign-off run was not made in this pass. Two partial runs were:
   build/signoff/probe2``: sdc (22 of 22), constrained (19 of 19) and
   exceptions (3 of 3) pass; levels and faults are N/A (no hardened block,
   no fault listed); goals could not be judged in a run without the bench
-  (its figures come from the bench group). The run took 3 h 14 min, and
-  most of it was the timing audits behind sdc, constrained and
-  exceptions: each walks the 2,536 ports twice, with and without the
-  exceptions, at about 35 ports a minute (func 74 min, shift 73 min, one
-  after the other at -j 4). A whole sign-off run therefore takes about 3
-  to 3.5 hours on this block.
+  (its figures come from the bench group). The run took 3 h 14 min.
+
+The whole run's slack, the same as the partial run's:
 
 .. list-table::
    :header-rows: 1
@@ -198,37 +264,38 @@ The whole sign-off run was not made in this pass. Two partial runs were:
      - 1, -2.7
      - scan_in[10] to the SI of admission skid_data[60]
    * - func TT
-     - met
+     - +207.5
      - +0.6
      - 0
      -
    * - func FF
-     - met
+     - +252.9
      - -10.4
      - 102, -198.6
      - marker_tail[0] to the SI of busy[194]
    * - shift SS
-     - met
+     - +6,492
      - -18.4
      - 3, -32.4
      - scan_in[10] to the SI of admission skid_data[60]
    * - shift TT
-     - met
+     - +6,626
      - -7.3
      - 2, -9.8
      - as at SS
    * - shift FF
-     - met
+     - +6,695
      - -10.4
      - 104, -200.6
      - as in func FF
 
 Output hold in shift mode, -80.8 ps in the second pass, is met at every
-corner. The flow's own report and sign-off agree on func FF (-10.4 ps,
-TNS -198.6 ps). The scan input link ``scan_in[10]`` is repaired at global
-route in the functional clocks only, against the clk_core mean: the shift
-view adds output budgets but no input budgets, so in it the scan inputs,
-whose functional budgets refer to the stopped clk_core, are not timed.
+corner (worst +12.6 ps at FF). The flow's own report and sign-off agree on
+func FF (-10.4 ps, TNS -198.6 ps). The scan input link ``scan_in[10]`` is
+repaired at global route in the functional clocks only, against the
+clk_core mean: the shift view adds output budgets but no input budgets, so
+in it the scan inputs, whose functional budgets refer to the stopped
+clk_core, are not timed.
 
 A third partial run of clocks, ir, macros and routing on the second
 pass's database was stopped after about an hour, when its routing tiles
@@ -264,25 +331,16 @@ other four are merge-to-output skid links (D pins, -5.5 to -5.0 ps).
 Open, largest first
 ===================
 
-1. The whole sign-off run of the third pass (about 3 to 3.5 hours here),
-   with the record of runs/signoff.csv; the groups ir, routing, macros and
-   clocks have never reported on this block.
+1. Static IR drop, 20.9% on VDD and 22.6% on VSS against 2%, over the
+   limit on about two fifths of each rail's nodes: the grid is too weak
+   everywhere, and weakest at the west regfiles and the west edge rows.
 2. Hold after detailed routing: func FF -10.4 ps (102 endpoints), shift
-   SS -18.4 ps on the scan_in[10] link (3 endpoints), func SS -2.7 ps. Detailed
-   routing took about 20 ps of FF hold from the global-route estimate in
-   all three passes. The ECO stage mends it on the routed database, but its
-   detailed routing reroutes every net; a hold margin of 20 ps at global
-   route put 34,574 endpoints under it in the second pass. Untried: a
-   larger hold margin on the SI pins of scan links between leaves only, or
-   a threshold swap (LVT to RVT, the same footprint) on the short paths,
-   which needs no routing. The scan input links need input budgets in the
-   shift view: added with ``-add_delay``, which the port-budget helper
-   allows, they showed the ``scan_in[10]`` link at +3.7 ps against the 10 ps
-   margin on this pass's global-route database (trial after the pass). The
-   change waits for the next pass, so that the build of this pass stays the
-   one that its sign-off run will judge.
-3. Clock insertion 448.9 ps at SS (limit 350) and SS skew 85.5 ps (limit
-   80), 5 scheduled pins off their intent: the tree builder's balancing of
+   SS -18.4 ps on the scan_in[10] link (3 endpoints), func SS -2.7 ps.
+   The threshold ECO (record Threshold ECO) mends it on the routed
+   database without routing, except the scan_in[10] link.
+3. Clock-pin slew at TT, 78.8 ps against 60 ps on 258 pins, and the clock
+   insertion (448.9 ps at SS, limit 350) and SS skew (85.5 ps, limit 80),
+   with 5 scheduled pins off their intent: the tree builder's balancing of
    the gated subtrees.
 
 A run of ``--only macros,clocks,routing,ir -j 6 --out build/signoff/pass3b``

@@ -19,14 +19,17 @@ north edge.
 
 Figures come from the runs named in the last column; their records in runs/
 give the tool lines. The third full pass built the frozen RTL (commit
-3ecbf71) to the GDS. Its whole sign-off run has not been made yet: one
-takes about 3 to 3.5 hours on this block, and the groups that the third
-pass has run so far are named in its record. The block is not signed off.
+3ecbf71) to the GDS, and its whole sign-off run (`make signoff RECORD=1`,
+4 h 13 min) ended SIGNOFF FAIL: static IR drop, hold and clock-pin slew are
+open, and three groups failed only on pending rows that nothing failed
+under any more. The threshold ECO then mended most of the hold misses on
+the same routed database; its figures come from a partial sign-off run
+(record Threshold ECO). The block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +2.8 ps at SS, met in both modes at every corner (signoff slack) | Third full pass |
-| hold | closed at SS and FF | not met: func -2.7 ps at SS (1 endpoint), met at TT, -10.4 ps at FF (102 endpoints); shift -18.4 ps at SS (3, a scan_in link), -7.3 ps at TT, -10.4 ps at FF (104); shift output hold met | Third full pass (signoff slack) |
+| hold | closed at SS and FF | not met: after the threshold ECO, functional hold is met at SS, TT and FF; shift hold misses by 4.4 ps at SS and 0.1 ps at TT on one scan input link (scan_in[10]). Before it, func -10.4 ps at FF (102 endpoints) and shift -18.4 ps at SS | Threshold ECO (signoff slack, partial run); Third full pass (whole run) |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
@@ -34,24 +37,25 @@ pass has run so far are named in its record. The block is not signed off.
 | pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
 | clock insertion at SS | 350 ps or less | 448.9 ps with extracted parasitics, not met | Third full pass |
 | skew, unscheduled endpoints | 80 ps or less | 85.5 ps at SS (not met), 57.7 ps at FF | Third full pass |
+| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not met: 78.8 ps on 258 of 34,050 register clock pins | Third full pass (whole sign-off run) |
 | scheduled offsets | within +/-110 ps, achieved within 20 ps | 7 of 12 within 20 ps at SS; a regfile read and a landing clock at -127.5 ps, a regfile write clock at -25.0 ps, the tag clocks at -27.5 and -80.6 ps against -60 are not | Third full pass |
 | hold buffers | under 10% of cell area | 4.65% (14,648 buffers, 1,067.84 of 22,944.97 um2) | Third full pass |
 | SLVT share | 28% of cells at most | 0.30% (439 of 145,959 cells) | Third full pass |
-| slew | 320 ps | none over (signoff electrical) | Third full pass |
+| slew | 320 ps | none over (signoff electrical) | Third full pass (whole sign-off run) |
 | scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Third full pass |
 | shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Third full pass (`make check-shift`) |
 | detailed route | no violations | 0 after six passes, no antenna violation | Third full pass |
-| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Second full pass |
-| DRC | no class beyond a stock block's | passes on 145 of 722 windows; 52,852 markers in 16 stock classes | Second full pass |
-| static IR drop | 2% per rail | not yet reported by a sign-off run | none |
-| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc, constrained and exceptions pass | Second full pass database (signoff --only, record Third full pass) |
+| LVS | no class beyond a stock block's | passes: 0 shorts, 0 of 148,104 nets open, every port labelled (metal and vias traced to the cells' pins; the kit has no LVS deck) | Third full pass (whole sign-off run) |
+| DRC | no class beyond a stock block's | passes on 145 of 722 windows; 53,711 markers in 16 stock classes | Third full pass (whole sign-off run) |
+| static IR drop | 2% per rail | not met: 20.9% on VDD (146 mV), 22.6% on VSS (158 mV), worst at the west regfiles; 41% and 42% of the nodes over 2% | Third full pass (whole sign-off run) |
+| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Third full pass (whole sign-off run) |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
 | admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 | Second full pass (signoff mutants) |
-| coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Second full pass (signoff coverage) |
-| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Third full pass (signoff gatesim) |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 | Third full pass (whole sign-off run) |
+| coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Third full pass (whole sign-off run) |
+| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Third full pass (whole sign-off run) |
 | size | about 50,000 instances planned | 145,959 standard cells in the final database | Third full pass |
 
 ## RTL freeze
@@ -80,16 +84,16 @@ review or a failing test.
 
 Every unit is written at full size, and the bench passes its twelve runs.
 The flow has run three times from synthesis to the GDS (records First,
-Second and Third full pass). In the third, on the frozen RTL, the detailed
-route is clean, setup is met, the shift-mode output hold of the register
-port and scan_out[0] is mended at global route in a shift view, and every
-gate-level run passes on the final netlist. Still open are hold misses of
-up to 10.4 ps at FF (102 endpoints) and 18.4 ps on a scan input link at SS
-in shift mode, which detailed routing leaves (a timing ECO stage
-mends them on the routed database, but its detailed routing reroutes every
-net, so it is outside the flow), the clock tree's insertion and skew, and
-the whole sign-off run of the third pass, which takes about 3 to 3.5 hours
-here. signoff/pending lists every open item with its figure.
+Second and Third full pass), and the third pass has had its whole sign-off
+run: the detailed route is clean, setup is met, DRC and LVS pass, and every
+gate-level run passes on the final netlist. The largest miss is the static
+IR drop (about 21% against 2%): the grid feeds the rows from M9 straps
+14 um apart through two-cut stacks and has no strap layer in between, so it
+has to be rebuilt at the floorplan. The hold misses that detailed routing
+leaves are mended on the routed database by the threshold ECO (`make eco`),
+except one scan input link in shift mode. Clock-pin slew at TT, clock
+insertion and skew are open as well. signoff/pending lists every open item
+with its figure.
 
 The clock tree misses its insertion target because the tree builder delays
 the ungated registers to match the clock gates' deeper subtrees (record
