@@ -584,11 +584,14 @@ timing repair needs it, to stay under 28% of cells (review R17).
 
 Clock pins must see at most 60 ps of slew at TT. Leaves behind clock gates
 with few, scattered registers came out of the tree builder up to 110 um
-wide, and their far pins reached 100 ps. After the tree, every leaf wider
-than 60 um is therefore split across its longer side, and the far half gets
-a copy of the leaf buffer on the same input. With placement parasitics this
-took the register clock pins over 50 ps at TT from 175 to none, in a
-scratch session on the fourth pass's scheduled tree.
+wide, and their far pins reached 100 ps. After the tree, every leaf whose
+registers span more than 40 um (width plus height) is therefore split across
+its longer side, and the far half gets a copy of the leaf buffer on the same
+input. The fourth full pass split at 60 um. With placement parasitics no
+register clock pin was then over 50 ps at TT, but after routing 144 pins on
+14 leaves spanning 38 to 60 um (mostly 40 registers each, behind the landing
+entry gates) reached 61 to 82 ps. No leaf spanning less than 35 um went
+over 54 ps, so the limit was lowered to 40 um.
 
 Insertion budget
 ----------------

@@ -17,7 +17,9 @@ read_constraints
 estimate_parasitics -placement
 report_stage 4_2_schedule
 
-for {set round 0} {$round < 3 && [split_long_leaves 60]} {incr round} {
+# Leaves spanning 40 um or more reached 61 to 82 ps of clock slew at TT
+# after routing in the fourth full pass, so they are split as well.
+for {set round 0} {$round < 3 && [split_long_leaves 40]} {incr round} {
   detailed_placement
 }
 balance_leaves $root
