@@ -177,3 +177,13 @@ standard-cell area in um2 without macros.
      - 0 after detailed route; DRC passes on 145 of 722 windows
      - 22,786
      - Fourth full pass
+   * - clock insertion study
+     - six tree builds from the fifth pass's placement (scratch), best
+       418.0 ps of insertion at SS by estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Clock insertion study
