@@ -85,8 +85,8 @@ Achieved offsets
 Achieved offsets are measured by ``make check-clock``. The limits are 20 ps
 from intent at SS, 350 ps of insertion at SS and 80 ps of skew among
 unscheduled endpoints at SS and FF. The columns below come from the final
-database of the fourth full pass with its extracted parasitics
-(``6_final.odb`` and ``6_final.spef``, record Fourth full pass). Each range
+database of the fifth full pass with its extracted parasitics
+(``6_final.odb`` and ``6_final.spef``, record Fifth full pass). Each range
 runs over the pins of the row.
 
 .. list-table::
@@ -98,35 +98,45 @@ runs over the pins of the row.
      - FF
    * - regfile read clocks
      - -100
-     - -129.4 to -122.1
-     - -70.9 to -63.7
+     - -129.8 to -116.3
+     - -70.7 to -57.5
    * - regfile write clocks
      - 0
-     - -14.6 to -7.4
-     - +1.2 to +3.9
+     - -20.7 to -6.8
+     - -1.6 to +2.6
    * - staging macro clocks
      - -100
-     - -115.5 to -107.3
-     - -66.7 to -64.0
+     - -120.1 to -110.0
+     - -70.9 to -66.2
    * - landing macro clocks
      - -100
-     - -135.4 to -95.4
-     - -77.0 to -51.3
+     - -131.1 to -98.4
+     - -72.8 to -53.7
    * - tag macro clocks
      - -60
-     - -86.4 to -70.1
-     - -45.4 to -32.8
+     - -89.3 to -68.5
+     - -48.1 to -30.7
 
-Four pins are more than 20 ps from intent at SS: both regfile read clocks
-(-129.4 and -122.1 ps), one landing clock (-135.4 ps) and one tag macro
-clock (-86.4 ps against -60). Insertion at SS is 449.9 ps, and the skew
-among unscheduled endpoints is 72.5 ps at SS and 51.4 ps at FF. Insertion
-is over its limit and the skew within. The mean of the unscheduled
-endpoints is 415.4 ps at SS, about 115 ps over the 300 ps budget, because
-the tree builder delays the ungated registers to match the clock gates'
-deeper subtrees (record Clock tree experiments). In the earlier passes
-insertion was 468.3, 461.3 and 448.9 ps, and the SS skew 109.1, 88.0 and
-85.5 ps.
+Five pins are more than 20 ps from intent at SS: one regfile read clock
+(-129.8 ps), one landing clock (-131.1 ps), one staging clock (-120.1 ps),
+one tag macro clock (-89.3 ps against -60) and one regfile write clock
+(-20.7 ps against 0). Every one of them is early. The tree stage had put
+all twelve pins within 20 ps of intent but one, and after clock repair and
+routing each pin
+came out 5 to 35 ps earlier (17 ps on average) against the unscheduled
+mean, so a single shift of every tap cannot bring them all within 20 ps.
+
+Insertion at SS is 457.0 ps, and the skew among unscheduled endpoints is
+83.2 ps at SS and 54.8 ps at FF, so both insertion and SS skew are over
+their limits. The skew runs from one register of the merge output that
+hangs on an upper net of its gate's subtree (373.9 ps) to the small gates
+of the refetch window entries, which the gate balance tapped behind a delay
+buffer (up to 457.0 ps). The mean of the unscheduled endpoints is 415.6 ps
+at SS, about 115 ps over the 300 ps budget, because the tree builder delays
+the ungated registers to match the clock gates' deeper subtrees (records
+Clock tree experiments and Clock insertion study). In the earlier passes
+insertion was 468.3, 461.3, 448.9 and 449.9 ps, and the SS skew 109.1,
+88.0, 85.5 and 72.5 ps.
 
 Hold-buffer area
 ================
@@ -140,10 +150,10 @@ must stay under 10% of standard-cell area.
    :header-rows: 1
 
    * - Figure
-     - Value (final database, fourth full pass)
+     - Value (final database, fifth full pass)
    * - hold buffers
-     - 12,192 (10,799 after the tree, 874 at global route in the
-       functional pass and 519 in the shift view; two of them moved to
-       RVT by the threshold ECO)
+     - 12,591 (11,142 after the tree, 951 at global route in the
+       functional pass and 498 in the shift view; 23 of them are RVT and
+       3 SLVT in the final database)
    * - share of standard-cell area
-     - 3.90% (888.80 of 22,786.09 um2)
+     - 4.00% (917.88 of 22,927.17 um2)

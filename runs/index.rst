@@ -187,3 +187,13 @@ standard-cell area in um2 without macros.
      - n/a
      - n/a
      - Clock insertion study
+   * - fifth full pass
+     - final database and GDS (RTL of commit 3ecbf71, macro grids 1 um
+       from the macros, clock leaves split at 40 um); whole sign-off run
+     - +3.3
+     - 0
+     - +20.1 (SS), +3.0 (FF), signoff; shift -0.9 (FF) on one endpoint
+     - 0
+     - 0 after detailed route; DRC passes on 145 of 722 windows
+     - 22,927
+     - Fifth full pass
