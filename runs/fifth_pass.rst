@@ -148,7 +148,7 @@ Sign-off run
 ============
 
 ``make signoff RECORD=1 THREADS=12`` from an empty build folder, on the
-committed files of commit 4876f30 (flow and RTL as in commit 4273720). The
+committed files of commit 4273720. The
 flow ran from 20:05 to 22:12 and ``signoff run signoff/farsund_sbm.toml
 -j 12 --record --out build/signoff/full`` from 22:12 to about 00:26 (8,044 s
 to its last group). It ended::
