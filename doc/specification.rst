@@ -726,8 +726,11 @@ doubles their spacing, so the routed block loses some hold at FF that the
 estimate did not show. Those misses are mended on the routed database by
 moving cells of the failing paths from LVT to their RVT twins, which the kit
 draws alike but for the threshold layer: no wire changes. A setup miss at
-that stage moves cells to their SLVT twins. RVT cells appear only through
-this step; SLVT stays within its share.
+that stage moves cells to their SLVT twins, and so does the driver of a net
+that detailed routing left over 300 ps of slew. RVT cells appear only
+through this step; SLVT stays within its share. The scan inputs have
+nothing to slow at that stage once their port buffers are RVT, so global
+route repairs their shift hold with 10 ps more margin.
 
 Ports
 -----

@@ -16,6 +16,7 @@
 # threshold voltage. The kit draws the three flavours of a cell alike but
 # for the threshold layer, so no wire changes and no net is routed again:
 #   - setup: cells on a failing path move from LVT to their SLVT twin;
+#   - slew: drivers of nets over 300 ps move from LVT to their SLVT twin;
 #   - hold: cells on a failing path move from LVT or SLVT to their RVT
 #     twin, the slowest first, where the setup slack through the cell
 #     leaves room for the slower twin.
@@ -189,6 +190,59 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 eco_note "setup: [llength $swapped] cells moved to SLVT: [lrange $swapped 0 20]"
 
+# slew: drivers of nets near the limit move to SLVT
+# Detailed routing can stretch a net well past its global-route estimate. In
+# the fifth full pass an INVx1 drove 93 um of wire to an output buffer and
+# reached 321.9 ps at SS against the kit's 320 ps. The SLVT twin drives the
+# same wire with a faster edge. The search tightens the limit to 300 ps in
+# this session only, which writes no constraints.
+set slew_search 300.0
+proc slew_pins {limit path} {
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $path
+  set pins {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      close $handle
+      utl::error FLW 97 "unread line in $path: $line"
+    }
+    lappend pins $pin
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+set slew_drivers [dict create]
+foreach name [slew_pins $slew_search $reports/5_3_eco_slew.txt] {
+  set pin [get_pins -quiet $name]
+  set driver {}
+  if {[llength $pin] == 1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $driver] != 1} {
+    eco_note "slew: $name has no single cell driver, left"
+    continue
+  }
+  dict lappend slew_drivers [sta::sta_to_db_inst [[lindex $driver 0] instance]] $name
+}
+set slew_cells [dict create]
+dict for {inst names} $slew_drivers {
+  set master [[$inst getMaster] getName]
+  set twin [twin_master $inst SL]
+  # Registers keep their threshold, since their clock-to-output sets hold.
+  if {[regexp {DFF|SDF|ICG|DHL|DLL} $master] || ![string match *_ASAP7_75t_L $master] || $twin eq "NULL"} {
+    eco_note "slew: [$inst getName] $master left ([llength $names] pins)"
+    continue
+  }
+  $inst swapMaster $twin
+  dict set slew_cells [$inst getName] 1
+  eco_note "slew: [$inst getName] $master to SLVT ([lindex $names 0] and [expr {[llength $names] - 1}] more)"
+}
+eco_note "slew: [llength [slew_pins $slew_search $reports/5_3_eco_slew.txt]] pins still over $slew_search ps"
+
 # Setup slack through each cell output, read in the functional view and
 # kept for the shift rounds, where the functional clocks are stopped.
 proc functional_setup_slack {pin} {
@@ -206,7 +260,7 @@ proc functional_setup_slack {pin} {
 # hold: RVT twins along each failing path, one cell per path and round,
 # the slowest cell whose setup slack leaves room for the change
 proc hold_choice {points} {
-  global setup_reserve
+  global setup_reserve slew_cells
   set best ""
   set best_weight -1
   set previous ""
@@ -226,7 +280,7 @@ proc hold_choice {points} {
     # of its delay, so that it is taken last: its clock-to-output delay
     # serves every path from it.
     set launch [expr {$index == 0}]
-    if {[regexp {ICG} $master] || [string match *_ASAP7_75t_R $master]} {
+    if {[regexp {ICG} $master] || [string match *_ASAP7_75t_R $master] || [dict exists $slew_cells [$inst getName]]} {
       continue
     }
     if {[twin_master $inst R] eq "NULL"} {

@@ -77,8 +77,12 @@ report_stage 5_1_grt
 # and 115 buffers mended them in two minutes. The view stays on to the end
 # of the stage, so the functional report above comes first; the routing
 # stage reads the functional constraints again.
+# The scan inputs get 10 ps more here. Routing took 10.6 ps of shift hold
+# at FF from scan_in[13] in the fifth full pass (+9.7 ps here, -0.9 ps at
+# sign-off), and once its two buffers are RVT the ECO stage has nothing
+# left to slow on such a path.
 unset_case_analysis [get_ports scan_en]
-read_shift_view
+read_shift_view 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt

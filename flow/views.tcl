@@ -26,7 +26,7 @@ proc read_routed_spef {file} {
 # scan_out[0] missed hold by 80.8 ps at sign-off.
 # scan_en stays free: an ICG with SE held at 1 passes no edge in OpenSTA.
 # The view can't be taken off again, so it comes last in a stage.
-proc read_shift_view {} {
+proc read_shift_view {{scan_in_margin 0}} {
   set_case_analysis 1 [get_ports scan_mode]
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_clk]
@@ -44,7 +44,8 @@ proc read_shift_view {} {
   # only cell was the port buffer. They go beside the functional budgets
   # (-add_delay), which the port-budget helper allows.
   set_input_delay {*}$tester -min 0 -add_delay \
-    [get_ports -filter "direction == input" {seg_* axi_* cfg_* scan_in*}]
+    [get_ports -filter "direction == input" {seg_* axi_* cfg_*}]
+  set_input_delay {*}$tester -min [expr {-$scan_in_margin}] -add_delay [get_ports scan_in*]
   # The same exception as in constraints/shift.sdc, found the same way.
   set launch [get_cells {u_cfg_port.held_req* u_cfg_port.held_write* u_cfg_port.held_addr*
     u_cfg_port.held_wdata* u_regs.ack$* u_regs.ack_rdata*}]
