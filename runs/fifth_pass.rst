@@ -270,3 +270,14 @@ database of the run above.
 - ``flow/grt.tcl`` repairs shift hold on the scan inputs with 10 ps more
   margin (``read_shift_view 10`` in ``flow/views.tcl``). Global route then
   added 502 shift hold buffers instead of 498.
+
+Both changes were built together in a scratch folder, from this pass's
+clock stage database through global route, detailed route (14 threads,
+0 violations after seven passes), the ECO and the final stage. The ECO
+moved five drivers to SLVT and 14 cells to RVT. Its shift view read
++1.9 ps of hold at FF before the edits and +3.0 ps after. The final stage
+read setup +11.4 ps at SS, hold +16.4 ps at SS and +3.0 ps at FF, and its
+electrical report listed no miss. On that database ``signoff run
+signoff/farsund_sbm.toml --only slack,electrical -j 8`` passed both groups
+(slack 39 of 39, worst setup +11.4 ps and hold +3.0 ps, 24 minutes). No
+other group was run on it, and it is not the database of the whole run.
