@@ -22,6 +22,9 @@ FLUSH_UM = 0.1
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 NORTH_LAYERS = {"M5", "M7"}
 CENTRE_PINS = ["clk_core", "rst_core_n"]
+# largest distance from a rail's end to its nearest stack to the straps
+# (flow/pdn.tcl places a feed 0.5 um inside each end that lacks one)
+RAIL_FEED_UM = 2.5
 ASYNC_FLOP = "DFFASRHQN"
 SCAN_FLOP = "SDFH"
 
@@ -238,6 +241,54 @@ def check_layers(block, setup_path, limits_path):
     check("pin layers", not high, f"{len(high)} signal pins above M7")
 
 
+def via_bottom(box):
+    via = box.getTechVia() or box.getBlockVia()
+    return via.getBottomLayer().getName() if via else None
+
+
+def check_rail_feeds(block):
+    """Largest distance from any M2 rail end to its nearest stack up to the straps."""
+    um = block.getDbUnitsPerMicron()
+    rails, feeds = {}, {}
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            check("rail feeds", False, f"no net {name}")
+            return
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if box.isVia():
+                    if via_bottom(box) == "M2":
+                        feeds.setdefault((name, (box.yMin() + box.yMax()) // 2), []).append(
+                            (box.xMin() + box.xMax()) // 2)
+                elif box.getTechLayer().getName() == "M2":
+                    rails.setdefault(name, []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for key in feeds:
+        feeds[key].sort()
+    worst, worst_at, ends, unfed = -1.0, None, 0, []
+    for row in block.getRows():
+        box = row.getBBox()
+        for y in (box.yMin(), box.yMax()):
+            for x_end, inward in ((box.xMin(), 1), (box.xMax(), -1)):
+                nets = [name for name, boxes in rails.items()
+                        if any(x0 <= x_end <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)]
+                if len(nets) != 1:
+                    unfed.append(f"{row.getName()} rail at y {y / um:.3f}: nets {nets}")
+                    continue
+                ends += 1
+                xs = [x for (name, yc), found in feeds.items() if name == nets[0] and abs(yc - y) <= um // 20
+                      for x in found if box.xMin() <= x <= box.xMax()]
+                if not xs:
+                    unfed.append(f"{row.getName()} {nets[0]} rail at y {y / um:.3f}: no stack")
+                    continue
+                distance = min(abs(x - x_end) for x in xs) / um
+                if distance > worst:
+                    worst, worst_at = distance, f"{nets[0]} rail end x {x_end / um:.3f} y {y / um:.3f} um"
+    check("rail feeds", ends > 0 and not unfed and worst <= RAIL_FEED_UM,
+          f"{ends} rail ends, largest distance to a stack {worst:.2f} um at {worst_at} "
+          f"(bound {RAIL_FEED_UM} um), {len(unfed)} unmatched " + "; ".join(unfed[:3]))
+
+
 BUFFERS = ("BUF", "INV", "HB")
 
 
@@ -319,6 +370,7 @@ def main():
     pin_lists = read_pin_file(args.pins)
     _, floorplan = load(args.floorplan)
     check_outline(floorplan)
+    check_rail_feeds(floorplan)
 
     _, placed = load(args.placed)
     check_pins(placed, pin_lists)

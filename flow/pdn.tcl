@@ -17,6 +17,59 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.300
+
+# Rail ends. Rows stop 2 um short of a macro, and the strap pitch puts a
+# row's last strap anywhere up to 10.8 um before that end. In the sixth full
+# pass the rows west of a tag macro ended 10.3 um beyond their last strap,
+# and the rail between carried the current of its cells alone to the strap:
+# every node over the 2% drop limit lay there. Each rail end, at a macro or at
+# the core's edge, whose nearest strap is more than RAIL_FEED_UM away gets a
+# strap pair of its own, 0.5 um inside the end, with the same stacks to the
+# rails and to M8. A full-height strap pair is simpler than a short segment,
+# and the grid cuts it where it crosses a macro's grid.
+set rail_feed_um 2.5
+proc rail_end_feeds {bound} {
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_x0 [expr {[$core xMin] / double($um)}]
+  set core_x1 [expr {[$core xMax] / double($um)}]
+  # strap pairs of the line above: first strap centre, second 0.192 um on
+  set pitch 10.8
+  set first [expr {$core_x0 + 0.300}]
+  set ends {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr {[$box xMin] / double($um)}]
+    set x1 [expr {[$box xMax] / double($um)}]
+    dict set ends [format "W %.3f" $x0] 1
+    dict set ends [format "E %.3f" $x1] 1
+  }
+  set feeds {}
+  foreach key [dict keys $ends] {
+    lassign $key side x
+    # the pair's outer edges, nearest strap pair inside the row
+    if {$side eq "E"} {
+      set k [expr {floor(($x - 0.06 - 0.192 - $first) / $pitch)}]
+      set distance [expr {$x - ($first + $k * $pitch)}]
+      set centre [expr {$x - 0.5 - 0.06 - 0.192}]
+    } else {
+      set k [expr {ceil(($x + 0.06 - $first) / $pitch)}]
+      set distance [expr {$first + $k * $pitch + 0.192 - $x}]
+      set centre [expr {$x + 0.5 + 0.06}]
+    }
+    if {$distance > $bound} {
+      lappend feeds [format %.3f [expr {$centre - $core_x0}]]
+      utl::info FLW 120 [format "rail end %s %.3f um: last strap %.2f um away, feed at %.3f um" \
+        $side $x $distance $centre]
+    }
+  }
+  return [lsort -real -unique $feeds]
+}
+foreach offset [rail_end_feeds $rail_feed_um] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $offset \
+    -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
