@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   $(ORFS_DIRS)
 
-.PHONY: synth floorplan place place-image power-sources tree cts grt route eco final gds route-image handoff
+.PHONY: synth floorplan place place-image power-sources tree cts cts-image grt grt-image route eco final gds route-image handoff
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk --setting "$(DONT_USE_CELLS)"
@@ -77,10 +77,13 @@ place: floorplan
 	  $(STAMP) write $(FLOW_BUILD)/place.stamp $(PLACE_INPUTS); \
 	fi
 
-# picture of the placed block
+# Pictures are drawn by the GUI without a display, one view of flow/image.tcl each.
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
+
+# picture of the placed block: macros, pins and cell density
 place-image: place
-	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DB=$(PLACE_DB) FLOW_IMAGE=$(FLOW_REPORTS)/3_place.png \
-	  $(OPENROAD) -exit -no_init -log $(FLOW_LOGS)/3_place_image.log flow/image.tcl
+	FLOW_IMAGE_DB=$(PLACE_DB) FLOW_IMAGE=$(FLOW_REPORTS)/3_place.png FLOW_IMAGE_VIEW=placement \
+	  $(IMAGE_RUN) -log $(FLOW_LOGS)/3_place_image.log flow/image.tcl
 
 # Stages from here on read both corners, so they share flow/corners.tcl.
 OPENROAD_STAGE = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(NUM_CORES) \
@@ -114,6 +117,11 @@ cts: tree
 	  $(STAMP) write $(FLOW_BUILD)/cts.stamp $(CTS_INPUTS); \
 	fi
 
+# picture of the clock tree over the macros
+cts-image: cts
+	FLOW_IMAGE_DB=$(CTS_DB) FLOW_IMAGE=$(FLOW_REPORTS)/4_cts.png FLOW_IMAGE_VIEW=clock \
+	  $(IMAGE_RUN) -log $(FLOW_LOGS)/4_cts_image.log flow/image.tcl
+
 # global route and repair on its parasitics
 GRT_INPUTS = $(FLOW_BUILD)/cts.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/grt.tcl constraints/func.sdc
 GRT_DB = $(FLOW_RESULTS)/5_1_grt.odb
@@ -126,6 +134,11 @@ grt: cts
 	  $(OPENROAD_STAGE) -log $(FLOW_LOGS)/5_1_grt.log flow/grt.tcl && \
 	  $(STAMP) write $(FLOW_BUILD)/grt.stamp $(GRT_INPUTS); \
 	fi
+
+# picture of the global route congestion
+grt-image: grt
+	FLOW_IMAGE_DB=$(GRT_DB) FLOW_IMAGE=$(FLOW_REPORTS)/5_1_grt.png FLOW_IMAGE_VIEW=congestion \
+	  $(IMAGE_RUN) -log $(FLOW_LOGS)/5_1_grt_image.log flow/image.tcl
 
 # detailed route and antennas
 # Detailed routing is the longest stage, so it gets more threads, again a
@@ -184,8 +197,8 @@ gds: final
 
 # picture of the routed block
 route-image: final
-	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DB=$(FINAL_DB) FLOW_IMAGE=$(FLOW_REPORTS)/6_final.png \
-	  $(OPENROAD) -exit -no_init -log $(FLOW_LOGS)/6_final_image.log flow/image.tcl
+	FLOW_IMAGE_DB=$(FINAL_DB) FLOW_IMAGE=$(FLOW_REPORTS)/6_final.png FLOW_IMAGE_VIEW=routed \
+	  $(IMAGE_RUN) -log $(FLOW_LOGS)/6_final_image.log flow/image.tcl
 
 # feed points of the bump array for the sign-off drop analysis
 power-sources: floorplan
