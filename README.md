@@ -15,6 +15,16 @@ staging and tag macros stacked in the middle of the south edge, the two
 regfiles on the west edge, the M8 and M9 mesh of the power grid over
 everything, and the segment pins along the north edge.
 
+Three more pictures show the same pass at earlier stages. They are generated
+by `flow/image.tcl` from the databases named below, written to
+build/flow/reports/ by the make targets, and copied to runs/.
+
+| picture | target | database | contents |
+| --- | --- | --- | --- |
+| runs/3_place.png | `make place-image` | 3_place.odb | Placement density in 5 um squares, macros and the pin markers. The power grid is hidden, and macros count as fully placed. |
+| runs/4_cts.png | `make cts-image` | 4_cts.odb | Clock nets, drawn as lines from each driver to its sinks, over the macro outlines. Trunk nets are orange, leaf nets dark green, nets to macro clock pins pink and the two root nets turquoise. |
+| runs/5_1_grt.png | `make grt-image` | 5_1_grt.odb | Global route congestion per gcell (usage over capacity, all layers), as the router left it in the database. Gcells under 70% are left blank. |
+
 ## Targets and results
 
 Figures come from the runs named in the last column; their records in runs/
