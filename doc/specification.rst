@@ -668,14 +668,22 @@ halo, inside the 2 um placement halo, so that the core's M5 straps reach
 the rail on the placement halo's edge. Note that the M5 straps are
 supply wiring on a signal layer.
 
-Where a row ends at a macro's placement halo, the rails beyond the last M5
-strap are fed from that strap alone, up to 10.8 um away. Clock cells switch
-every cycle, and in the fifth full pass a column of CTS buffers and two
-skew-schedule taps on such rail ends west of a tag macro made the only
-nodes over the drop limit (2.42% on VDD, 3.23% on VSS). The clock stages
-therefore move every clock cell that sits more than 1.5 um beyond the last
-strap of its row onto that strap, before each legalization, and log how
-many are left on rail ends after the last one (none so far).
+Where a row ends at a macro's placement halo, the strap pitch can leave the
+rails beyond the last M5 strap up to 10.8 um long with no feed. Clock cells
+switch every cycle, and in the fifth and sixth full passes a column of CTS
+buffers and two skew-schedule taps on such rail ends west of a tag macro,
+10.3 um beyond the last strap, made the only nodes over the drop limit
+(2.42% on VDD, 3.23% on VSS in the sixth). Every rail end, at a macro or at
+the core's edge, whose nearest strap pair is more than 2.5 um away now gets
+a strap pair of its own 0.5 um inside the end, with the same stacks to the
+rails and to M8. There are nine such ends (at the staging, tag and landing
+macros and at the core's east edge). The floorplan check measures the
+distance from every M2 rail end to its nearest M2 to M5 stack and fails
+above 2.5 um. It read 10.55 um on the sixth pass's floorplan and 1.48 um
+with the feeds. The clock stages still move every clock cell that sits more
+than 1.5 um beyond the last strap of its row onto that strap, before each
+legalization, and log how many are left on rail ends after the last one.
+With the feeds none sits there.
 
 The first three full passes fed the rails only from M9 straps 14 um apart,
 through M2 to M9 stacks two cuts wide (about 46 ohm a stack), with no strap
@@ -696,7 +704,9 @@ A VDD rail serves 0.54 um of row height, so at 3 W/mm2 it carries
 3 x 0.54 / 0.70 = 2.31 uA per um of length. The M1 and M2 rails in parallel
 are 27.9 ohm/um (70.4 and 46.2 ohm/um from the ASAP7 platform's RC table).
 With feeds every L um the worst drop of a distributed load is
-I x R x L^2 / 8, which is 0.94 mV at L = 10.8 um. Each M2 to M5 stack then
+I x R x L^2 / 8, which is 0.94 mV at L = 10.8 um. A rail end beyond its
+last feed carries its load to one side only, I x R x L^2 / 2, which is
+3.4 mV at 10.3 um and 0.2 mV at the 2.5 um bound of the rail-end feeds. Each M2 to M5 stack then
 feeds 25 uA through about 63 ohm (V1 to V4 single cuts), another 1.6 mV.
 The rest of the limit is left for the M5 straps, the M8 and M9 mesh and the
 bumps, which the IR analysis decides with feed points as bump footprints on

@@ -10,12 +10,12 @@ SCAN_CHAINS ?= build/flow/reports/scan_chains_leaf.txt
 OPENROAD_PYTHON ?= openroad -python -no_init
 
 .PHONY: checks checks-bad check-xstate check-xstate-bad check-clock check-clock-sample check-clock-bad \
-  check-hold check-hold-bad check-vt check-vt-bad check-scan check-scan-bad check-scan-unscanned-bad \
+  check-clock-rule check-clock-rule-bad check-hold check-hold-bad check-vt check-vt-bad check-scan check-scan-bad check-scan-unscanned-bad \
   check-shift check-shift-bad
 
-checks: check-xstate check-clock check-hold check-vt check-scan check-shift
+checks: check-xstate check-clock check-clock-rule check-hold check-vt check-scan check-shift
 
-checks-bad: check-xstate-bad check-clock-bad check-hold-bad check-vt-bad check-scan-bad check-scan-unscanned-bad \
+checks-bad: check-xstate-bad check-clock-bad check-clock-rule-bad check-hold-bad check-vt-bad check-scan-bad check-scan-unscanned-bad \
   check-shift-bad
 
 # $(call expect_failure,NAME,TEXT,COMMAND): COMMAND must fail and print TEXT,
@@ -45,6 +45,18 @@ check-clock-sample:
 check-clock-bad:
 	@$(call expect_failure,clock-bad,is outside +/-110 ps,\
 	  python3 scripts/clock_report.py $(CLOCK_DB) --schedule tests/cases/skew_schedule_bad.csv --work $(CHECK_WORK)/clock-bad)
+
+# clock rule on the routed nets above the leaves
+# Global route drops the rule on congested nets (GRT-0273) but keeps it in
+# the database, so the check reads the routed wires of the final DEF.
+CHECK_DEF ?= $(CHECK_DB:.odb=.def)
+
+check-clock-rule:
+	python3 scripts/clock_rule.py $(CHECK_DEF)
+
+check-clock-rule-bad:
+	@$(call expect_failure,clock-rule-bad,LOST dropped_rule,\
+	  python3 scripts/clock_rule.py tests/cases/clock_rule_lost.def)
 
 # hold-buffer area
 check-hold:
