@@ -92,3 +92,9 @@ min = 49.5
 figure = "refetch_pct"
 value = "100 * bench_refetch_gbps / min(bench_trackers * 32.768, 480.0)"
 min = 95.0
+
+# outline at RTL freeze: the 2:1 die at 52% starting utilization of the frozen
+# RTL is 376.92 x 188.46 um (71,034 um2); the bound leaves 0.1% for the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 71100
