@@ -6,8 +6,12 @@ The clk_core tree is built of LVT buffers (BUFx24 at the root, BUFx12f below
 it) and routed on M5 to M7. Every tree net above the leaves carries a
 double-spacing rule at the default width (a double-width rule left Rect
 Only markers that detailed routing could not clear, see the specification,
-section Clock tree and skew schedule). The global router drops the rule on
-a congested net with a warning (GRT-0273). Most endpoints are flops, and the tree
+section Clock tree and skew schedule). The global router demotes the rule
+on a congested net with a warning (GRT-0273) but leaves it in the database,
+and detailed routing follows it. ``make check-clock-rule`` lists every net
+above the leaves that lacks the rule in the final DEF or is tapered over
+most of its length. In the sixth pass none was, although five nets had the
+warning. Most endpoints are flops, and the tree
 balances them to one nominal arrival, the mean latency of the unscheduled
 register clock pins at SS. A few macro clock pins are scheduled early
 against that mean, so that a read has more of the cycle. No endpoint is
@@ -39,6 +43,26 @@ guess by its error and tries again, at most four times, keeping the tap
 that came closest. A tap more than 120 um from the pin is never taken. The
 offsets are therefore real buffering and wiring in the layout, with no
 ``set_clock_latency`` anywhere.
+
+Clock repair and routing move the macro pins against the register mean.
+In the fifth and sixth passes every pin came out 5 to 35 ps earlier after
+routing than the clock stage had placed it, by a different amount for each
+pin, so no single correction at the tree could hold them all. A schedule
+stage on the routed database (``make schedule``) therefore measures every
+scheduled pin at SS from the extracted wires and corrects its tap buffer
+where it is more than 10 ps from intent, leaving the other 10 ps of the
+limit for the next extraction. A threshold twin of the buffer is tried
+first, because the kit draws the twins alike and nothing is routed again.
+An RVT twin comes about 8 ps later and an SLVT twin about 5 ps earlier.
+A candidate may raise the macro pin's slew at SS by 20 ps at most. With
+``SCHEDULE_RESIZE=1``, a pin that no twin brings within the goal takes
+another buffer size (BUFx4f to BUFx24, in any of the three flavours), the
+buffer is legalized with every other cell locked, and its two nets are
+routed again. The flow leaves that off, because the detailed route reads
+the whole design again. In a scratch run on the sixth pass's routed
+database it held 29 GB and had not finished its first pass after 35
+minutes on six threads, and it was stopped there. The timing ECO that follows extracts the wires again and logs each
+pin's offset (``build/flow/reports/5_3_eco.txt``).
 
 The schedule is read from ``flow/skew_schedule.csv``. That file drives both
 the clock stage and the clock report, so the two cannot disagree.

@@ -29,7 +29,8 @@ source flow/corners.tcl
 source flow/guards.tcl
 source flow/views.tcl
 source flow/rvt.tcl
-read_db $results/5_2_route.odb
+source flow/skew_schedule.tcl
+read_db $results/5_2_schedule.odb
 read_rvt_abstracts
 apply_stage_settings
 set ::clock_tree_built 1
@@ -50,6 +51,17 @@ proc eco_note {text} {
 # it did, and sign-off's LVS found 33 patches of the database missing from
 # the GDS.
 read_routed_spef $results/5_3_eco_routed.spef
+
+# scheduled offsets after the schedule stage, from this extraction
+set nominal [register_arrivals]
+set schedule_error 0.0
+foreach tap [scheduled_taps [schedule_rows flow/skew_schedule.csv]] {
+  lassign $tap inst sink intent
+  set offset [expr {[get_property [get_pins $sink] arrival_max_rise] - $nominal}]
+  set schedule_error [expr {max($schedule_error, abs($offset - $intent))}]
+  eco_note [format "schedule: %s %+.1f ps, intent %+d ps, tap %s" $sink $offset $intent [[$inst getMaster] getName]]
+}
+eco_note [format "schedule: largest error %.1f ps" $schedule_error]
 
 # Margins kept at this stage. The final stage extracts again and its
 # figures matched sign-off's to 0.1 ps in the third full pass.

@@ -1,10 +1,10 @@
-# Parasitics of the routed database for the timing ECO
+# Parasitics of a routed database for the stages that mend it
 # Extraction drops the router's patches from the database in memory (the
 # final stage writes its database before extracting for that reason), so
-# the ECO reads the routed database afresh in a session of its own and only
-# this SPEF comes from here.
+# the schedule and timing ECOs read their database afresh in a session of
+# their own and only this SPEF comes from here.
 
 source flow/corners.tcl
-read_db $results/5_2_route.odb
+read_db $results/$::env(EXTRACT_DB)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_3_eco_routed.spef
+write_spef $results/$::env(EXTRACT_SPEF)

@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   $(ORFS_DIRS)
 
-.PHONY: synth floorplan place place-image power-sources tree cts cts-image grt grt-image route eco final gds route-image handoff
+.PHONY: synth floorplan place place-image power-sources tree cts cts-image grt grt-image route schedule eco final gds route-image handoff
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk --setting "$(DONT_USE_CELLS)"
@@ -157,17 +157,40 @@ route: grt
 	  $(STAMP) write $(FLOW_BUILD)/route.stamp $(ROUTE_INPUTS); \
 	fi
 
+# skew schedule on the routed database: each scheduled macro clock pin is
+# measured from extracted wires and its tap buffer corrected (threshold
+# twin, or another size with its two nets routed again; flow/schedule_eco.tcl)
+SCHEDULE_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/rvt.tcl \
+  flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_extract.tcl flow/schedule_eco.tcl constraints/func.sdc
+SCHEDULE_DB = $(FLOW_RESULTS)/5_2_schedule.odb
+
+schedule: route
+	@if $(STAMP) fresh $(FLOW_BUILD)/schedule.stamp $(SCHEDULE_INPUTS) --output $(SCHEDULE_DB); then \
+	  echo "schedule: up to date"; \
+	else \
+	  rm -f $(FLOW_BUILD)/schedule.stamp && \
+	  EXTRACT_DB=5_2_route.odb EXTRACT_SPEF=5_2_schedule_routed.spef \
+	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(NUM_CORES) \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_LOGS)/5_2_schedule_extract.log flow/eco_extract.tcl && \
+	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(ROUTE_CORES) \
+	    $(OPENROAD) -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_LOGS)/5_2_schedule.log flow/schedule_eco.tcl && \
+	  rm -f $(FLOW_RESULTS)/5_2_schedule_routed.spef && \
+	  $(STAMP) write $(FLOW_BUILD)/schedule.stamp $(SCHEDULE_INPUTS); \
+	fi
+
 # timing ECO on the routed database: cells on failing paths move to their
 # twins at another threshold voltage (SLVT for setup, RVT for hold). The
 # twins are drawn alike, so no net is routed again (flow/eco.tcl).
-ECO_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/rvt.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc
+ECO_INPUTS = $(FLOW_BUILD)/schedule.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/rvt.tcl flow/eco_extract.tcl flow/eco.tcl \
+  flow/skew_schedule.tcl flow/skew_schedule.csv constraints/func.sdc
 ECO_DB = $(FLOW_RESULTS)/5_3_eco.odb
 
-eco: route
+eco: schedule
 	@if $(STAMP) fresh $(FLOW_BUILD)/eco.stamp $(ECO_INPUTS) --output $(ECO_DB); then \
 	  echo "eco: up to date"; \
 	else \
 	  rm -f $(FLOW_BUILD)/eco.stamp && \
+	  EXTRACT_DB=5_2_schedule.odb EXTRACT_SPEF=5_3_eco_routed.spef \
 	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(NUM_CORES) \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(FLOW_LOGS)/5_3_eco_extract.log flow/eco_extract.tcl && \
 	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) NUM_CORES=$(NUM_CORES) \
