@@ -69,7 +69,7 @@ whole run has built that change yet.
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 (signoff mutants passes; survivors 17, 21 and 26) | Sixth full pass (whole sign-off run) |
 | coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Sixth full pass (whole sign-off run) |
 | gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Sixth full pass (whole sign-off run) |
-| size | about 50,000 instances planned | 144,336 standard cells in the final database | Sixth full pass |
+| size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 120,662 synthesized cells; 144,336 standard cells in the final database | Sixth full pass |
 
 ## RTL freeze
 
@@ -168,13 +168,14 @@ rumur (Debian package `rumur`).
 | `make tree` | the clock tree and the skew schedule, with clock cells kept off the rail ends at macro halos (`4_2_schedule.odb`) |
 | `make cts` | leaves split from 30 um on, leaf balance (ungated leaves and leaves inside the gated subtrees), scan chains laid again by clock leaf, repair at SS and FF (`4_cts.odb`) |
 | `make grt`, `make route`, `make final` | global route and repair (functional view, then the shift view), detailed route, then (after `make eco`) fill, parasitics and GDS (`6_final.odb`, `6_final.gds`) |
+| `make schedule` | the skew schedule on the extracted routed database: each scheduled macro clock pin more than 10 ps from intent at SS gets the threshold twin of its tap buffer that brings it nearest (no wire changes; `5_2_schedule.odb`, figures in `build/flow/reports/5_2_schedule.txt`); `SCHEDULE_RESIZE=1` also tries other buffer sizes and routes their nets again, which the flow leaves off (document Skew schedule) |
 | `make eco` | the timing ECO on the extracted routed database: cells on failing paths move to their threshold twins (RVT for hold, SLVT for setup and for the drivers of nets over 300 ps of slew), which the kit draws alike, so nothing is routed again (`5_3_eco.odb`, figures in `build/flow/reports/5_3_eco.txt`); the final stage reads its database |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF (one session per corner), netlist, SPEF, the SDC of both modes and the skew schedule |
 | `make signoff` | the flow to GDS, then `signoff run signoff/farsund_sbm.toml` with every check in both modes, then `make checks` on the final database with its parasitics; fails if either part fails |
 | `make signoff RECORD=1` | the same, and the sign-off run writes its figures to runs/signoff.csv |
 | `make power-sources` | writes signoff/power_sources.toml, the bump-array feed points, from the floorplan |
 | `make model` | the two Murphi models (outside CI) |
-| `make checks` | the project's own checks on the final database; `make checks-bad` shows each failing on its bad input |
+| `make checks` | the project's own checks on the final database (reset X-state, clock report, clock rule on the routed trunk nets, hold-buffer and threshold shares, scan shift, shift exception); `make checks-bad` shows each failing on its bad input |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes.
