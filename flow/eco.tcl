@@ -30,6 +30,7 @@ source flow/guards.tcl
 source flow/views.tcl
 source flow/rvt.tcl
 source flow/skew_schedule.tcl
+source flow/schedule_taps.tcl
 read_db $results/5_2_schedule.odb
 read_rvt_abstracts
 apply_stage_settings

@@ -161,7 +161,7 @@ route: grt
 # measured from extracted wires and its tap buffer corrected (threshold
 # twin, or another size with its two nets routed again; flow/schedule_eco.tcl)
 SCHEDULE_INPUTS = $(FLOW_BUILD)/route.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/rvt.tcl \
-  flow/skew_schedule.tcl flow/skew_schedule.csv flow/eco_extract.tcl flow/schedule_eco.tcl constraints/func.sdc
+  flow/skew_schedule.tcl flow/schedule_taps.tcl flow/skew_schedule.csv flow/eco_extract.tcl flow/schedule_eco.tcl constraints/func.sdc
 SCHEDULE_DB = $(FLOW_RESULTS)/5_2_schedule.odb
 
 schedule: route
@@ -182,7 +182,7 @@ schedule: route
 # twins at another threshold voltage (SLVT for setup, RVT for hold). The
 # twins are drawn alike, so no net is routed again (flow/eco.tcl).
 ECO_INPUTS = $(FLOW_BUILD)/schedule.stamp flow/corners.tcl flow/guards.tcl flow/views.tcl flow/rvt.tcl flow/eco_extract.tcl flow/eco.tcl \
-  flow/skew_schedule.tcl flow/skew_schedule.csv constraints/func.sdc
+  flow/skew_schedule.tcl flow/schedule_taps.tcl flow/skew_schedule.csv constraints/func.sdc
 ECO_DB = $(FLOW_RESULTS)/5_3_eco.odb
 
 eco: schedule
