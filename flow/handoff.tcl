@@ -31,6 +31,59 @@ proc read_corner_libraries {corner} {
   }
 }
 
+# Mean of the early and late arrival at the edge-triggered register clock
+# pins, rise and fall, in ps from the clock edge
+proc mean_register_arrival {clock} {
+  global macro_masters
+  set fall_edge [expr {[get_property [get_clocks $clock] period] / 2}]
+  set rise 0.0
+  set fall 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      continue
+    }
+    set rise [expr {$rise + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    set fall [expr {$fall + ([get_property $pin arrival_min_fall] + [get_property $pin arrival_max_fall]) / 2 - $fall_edge}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 102 "$clock reaches no register"
+  }
+  return [list [expr {$rise / $count}] [expr {$fall / $count}]]
+}
+
+# Sets both clock tree path arcs of a clock port in a written timing model.
+proc set_tree_latency {text clock rise fall} {
+  set start [string first "pin(\"$clock\") \{" $text]
+  if {$start < 0} {
+    utl::error FLW 103 "the timing model has no clock pin $clock"
+  }
+  set position [string first "\{" $text $start]
+  set depth 0
+  while {1} {
+    set char [string index $text $position]
+    if {$char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\}"} {
+      incr depth -1
+      if {!$depth} {
+        break
+      }
+    } elseif {$char eq ""} {
+      utl::error FLW 104 "pin $clock of the timing model is not closed"
+    }
+    incr position
+  }
+  set group [string range $text $start $position]
+  set rises [regsub -all {(cell_rise\(scalar\) \{\s*values\(")[^"]*} $group "\\1[format %.5f $rise]" group]
+  set falls [regsub -all {(cell_fall\(scalar\) \{\s*values\(")[^"]*} $group "\\1[format %.5f $fall]" group]
+  if {$rises != 2 || $falls != 2 || [regexp -all {_clock_tree_path;} $group] != 2} {
+    utl::error FLW 105 "pin $clock of the timing model lacks its min and max clock tree path"
+  }
+  return [string replace $text $start $position $group]
+}
+
 if {$view eq "abstract"} {
   read_db $results/6_final.odb
   write_abstract_lef -bloat_occupied_layers $out/farsund_sbm.lef
@@ -64,6 +117,22 @@ if {$view eq "abstract"} {
   file delete $view_sdc
   read_spef $results/6_final.spef
   write_timing_model -library_name farsund_sbm_$view -cell_name farsund_sbm $out/farsund_sbm_$view.lib
+
+  # clock latency of the model
+  # write_timing_model gives a clock port the earliest and the latest sink
+  # of its tree (clock gates and scheduled macro pins among them) as min and
+  # max clock tree path, 233 and 407 ps at SS in the sixth pass against a
+  # register mean of 356 ps. The port budgets count from that mean, so both
+  # arcs are set to it, and a top that balances to the view meets them.
+  set file [open $out/farsund_sbm_$view.lib]
+  set text [read $file]
+  close $file
+  foreach clock {clk_core clk_cfg} {
+    set text [set_tree_latency $text $clock {*}[mean_register_arrival $clock]]
+  }
+  set file [open $out/farsund_sbm_$view.lib w]
+  puts -nonewline $file $text
+  close $file
 } else {
   utl::error FLW 100 "HANDOFF_VIEW is $view; it must be abstract, func, shift, SS, TT or FF"
 }
