@@ -11,7 +11,7 @@ OPENROAD_PYTHON ?= openroad -python -no_init
 
 .PHONY: checks checks-bad check-xstate check-xstate-bad check-clock check-clock-sample check-clock-bad \
   check-clock-rule check-clock-rule-bad check-hold check-hold-bad check-vt check-vt-bad check-scan check-scan-bad check-scan-unscanned-bad \
-  check-shift check-shift-bad
+  check-shift check-shift-bad check-views
 
 checks: check-xstate check-clock check-clock-rule check-hold check-vt check-scan check-shift
 
@@ -103,3 +103,16 @@ check-shift-bad:
 	@$(call expect_failure,shift-enable-bad,SE is X in shift mode,CHECK_EDIT=tests/cases/shift_enable_free.tcl $(SHIFT_PROOF))
 	@$(call expect_failure,shift-next-state-bad,depends on D or ignores SI,\
 	  CHECK_EDIT=tests/cases/shift_next_state_d.tcl $(SHIFT_PROOF))
+
+# hand-off views against the final database and the port budgets
+# make handoff writes the views first. The clock arrivals measured for
+# check-views are kept in build/checks/views for the next run.
+VIEWS_DIR ?= build/handoff
+VIEWS_SPEF ?= $(CHECK_DB:.odb=.spef)
+VIEWS_OPENROAD ?= openroad
+VIEW_CHECK = python3 scripts/check_views.py --database $(CHECK_DB) --spef $(VIEWS_SPEF) \
+  --work $(CHECK_WORK)/views --openroad "$(VIEWS_OPENROAD)"
+
+check-views:
+	$(VIEW_CHECK) --views $(VIEWS_DIR)
+
