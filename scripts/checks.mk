@@ -11,7 +11,7 @@ OPENROAD_PYTHON ?= openroad -python -no_init
 
 .PHONY: checks checks-bad check-xstate check-xstate-bad check-clock check-clock-sample check-clock-bad \
   check-clock-rule check-clock-rule-bad check-hold check-hold-bad check-vt check-vt-bad check-scan check-scan-bad check-scan-unscanned-bad \
-  check-shift check-shift-bad check-views
+  check-shift check-shift-bad check-views check-views-bad
 
 checks: check-xstate check-clock check-clock-rule check-hold check-vt check-scan check-shift
 
@@ -106,13 +106,24 @@ check-shift-bad:
 
 # hand-off views against the final database and the port budgets
 # make handoff writes the views first. The clock arrivals measured for
-# check-views are kept in build/checks/views for the next run.
+# check-views are kept in build/checks/views and serve the bad inputs too.
 VIEWS_DIR ?= build/handoff
 VIEWS_SPEF ?= $(CHECK_DB:.odb=.spef)
 VIEWS_OPENROAD ?= openroad
 VIEW_CHECK = python3 scripts/check_views.py --database $(CHECK_DB) --spef $(VIEWS_SPEF) \
   --work $(CHECK_WORK)/views --openroad "$(VIEWS_OPENROAD)"
+VIEW_FAULT = python3 tests/cases/view_faults.py
 
 check-views:
 	$(VIEW_CHECK) --views $(VIEWS_DIR)
 
+check-views-bad:
+	@for fault in lost-port swapped-pins late-clock; do \
+	  $(VIEW_FAULT) $$fault $(VIEWS_DIR) $(CHECK_WORK)/views-$$fault || exit 1; \
+	done
+	@$(call expect_failure,views-lost-port-bad,FAIL ports Liberty TT: 1 ports missing (seg_out_spilled),\
+	  $(VIEW_CHECK) --views $(CHECK_WORK)/views-lost-port)
+	@$(call expect_failure,views-swapped-pins-bad,FAIL pins north axi_awvalid order: 2 pins west,\
+	  $(VIEW_CHECK) --views $(CHECK_WORK)/views-swapped-pins)
+	@$(call expect_failure,views-late-clock-bad,FAIL latency SS clk_core,\
+	  $(VIEW_CHECK) --views $(CHECK_WORK)/views-late-clock)
