@@ -36,8 +36,8 @@ grid on M8 and M9, so nothing at chip level may route over it.
    * - clk_core
      - packet-memory fabric
      - 937.5 MHz. Port delays are taken from the mean arrival at the port
-       registers, which are balanced to within 53 ps of it. The Liberty view
-       gives the insertion, budgeted at 300 ps at SS.
+       registers, which are balanced to within 53 ps of it. The Liberty views
+       give that mean as the clock latency (section Hand-off views).
    * - clk_cfg
      - management subsystem
      - 100 MHz, asynchronous to clk_core. The register port synchronizes its
@@ -168,8 +168,10 @@ goes with them.
 - ``farsund_sbm_SS.lib``, ``_TT.lib`` and ``_FF.lib``, functional-mode
   timing models, each written in a session that reads only its own corner's
   libraries. They are written without the constraints' input driver, so the
-  top's own drivers apply. The derates of the functional constraints (5% on
-  cells and nets, 10% on the macros) are set when the models are written;
+  top's own drivers apply. write_timing_model sets the derates of the
+  constraints aside, so the models are not derated. The min and max clock
+  tree path of each clock port both give the mean arrival at that clock's
+  register clock pins;
 - ``farsund_sbm_func.sdc`` and ``farsund_sbm_shift.sdc``, each mode's
   constraints as the timer holds them. The sources in ``constraints/`` take
   their port budgets from the mean clock arrival at the port registers
@@ -177,3 +179,112 @@ goes with them.
   resolved reference pins instead, and need no helper. The commented sources
   are in ``source/``;
 - ``skew_schedule.rst`` and ``skew_schedule.csv``.
+
+Left to itself, write_timing_model gives a clock port the earliest and the
+latest sink of its tree as min and max clock tree path. A top that balanced
+to either would move the block's registers away from the mean arrival that
+the port budgets count from, so ``flow/handoff.tcl`` replaces both with the
+mean of the register clock pins, each taken midway between its early and
+late arrival, with the macros and clock gates left out.
+
+View check
+----------
+
+``make check-views`` runs ``scripts/check_views.py`` on the views in
+``build/handoff/`` and fails on a missing file, an unreadable line or any
+miss. It checks that:
+
+- every port of the final netlist is a pin of the LEF and of each Liberty
+  view, with the netlist's direction;
+- the LEF keeps the sides, layers and order of ``flow/pins.tcl``, with each
+  north group inside its quarter of the edge;
+- the SIZE of the abstract equals the die of the final database;
+- the clk_core latency of each Liberty view is within 10 ps of the mean
+  register arrival, measured from the final database and its SPEF in a
+  session of its own for each corner (``scripts/view_latency.tcl``);
+- at SS, the setup of every budgeted input and the clock to output of every
+  budgeted output, both counted from the mean arrival, fit in the period less
+  the setup uncertainty and the budget that the written functional SDC gives
+  the port. Outputs are read at the SDC's 4 fF load. The constant outputs and
+  unread inputs of the sign-off configuration have no arc and are left out.
+
+``make check-views-bad`` edits a copy of the views three times (a port left
+out of the TT view, two LEF pins of one layer traded, 30 ps more clk_core
+latency at SS) and passes only when each copy fails for its own fault.
+
+On the sixth full pass's final database the check passes. The latencies
+were measured at 33,931 register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival (ps)
+     - Liberty latency (ps)
+     - write_timing_model, min and max (ps)
+   * - SS
+     - 356.3
+     - 356.3
+     - 233.0 and 406.5
+   * - TT
+     - 274.2
+     - 274.2
+     - 185.8 and 314.5
+   * - FF
+     - 227.0
+     - 227.0
+     - 158.8 and 260.5
+
+The worst port of each group at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Inside (ps)
+     - Worst port
+     - From the mean (ps)
+     - Margin (ps)
+   * - segment inputs
+     - 427
+     - 607.7
+     - ``seg_out_ready``
+     - 308.9
+     - 298.8
+   * - segment outputs
+     - 427
+     - 607.7
+     - ``seg_out_data[415]``
+     - 215.4
+     - 392.3
+   * - AXI inputs
+     - 533
+     - 501.7
+     - ``axi_rvalid``
+     - 374.1
+     - 127.6
+   * - AXI outputs
+     - 533
+     - 501.7
+     - ``axi_wdata[83]``
+     - 321.0
+     - 180.7
+   * - register port inputs
+     - 4,000 on clk_cfg
+     - 5,968.0
+     - ``cfg_wdata[6]``
+     - 153.6
+     - 5,814.4
+   * - register port outputs
+     - 4,000 on clk_cfg
+     - 5,968.0
+     - ``cfg_rdata[4]``
+     - 459.2
+     - 5,508.8
+
+Because the models are not derated, these margins leave out the 5% derate
+on the inner paths that flat sign-off applies. The mean arrival and the latency
+are equal because the views and the check measure the same database in the
+same way. The check guards against views written from another database,
+SPEF or corner.
