@@ -75,7 +75,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reset_core +seed=2",
+      "+test=reset_core,scan_hold +seed=2",
       "+test=reset_cfg +seed=3",
       "+test=registers +seed=4",
       "+test=sweep +seed=5",

@@ -184,6 +184,7 @@ module sbm_tb;
   logic   rst_core_seen = 0;
   logic   rst_cfg_seen = 0;
   bit     flush_due = 0;
+  longint scan_exit_cycle = 0;
 
   always @(posedge clk_core) begin
     if (!rst_core_n && rst_core_seen) begin
@@ -354,7 +355,9 @@ module sbm_tb;
     return -1;
   endfunction
 
-  always @(posedge clk_core) begin
+  // The fabric holds its side of every port while scan_mode is high, because
+  // the block then takes no clk_core edge.
+  always @(posedge clk_core) if (!scan_mode) begin
     bit free;
     int q;
     free = !seg_in_valid;
@@ -525,14 +528,14 @@ module sbm_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (rst_core_n && axi_wvalid && axi_wready) observe_write();
-    if (rst_core_n && axi_rvalid && axi_rready && !u_dram.r_stray) observe_beat();
-    if (rst_core_n && seg_out_valid && seg_out_ready) observe_output();
+    if (rst_core_n && !scan_mode && axi_wvalid && axi_wready) observe_write();
+    if (rst_core_n && !scan_mode && axi_rvalid && axi_rready && !u_dram.r_stray) observe_beat();
+    if (rst_core_n && !scan_mode && seg_out_valid && seg_out_ready) observe_output();
 
     // segment out holds valid and payload until ready
     if (rst_core_n && out_wait && (!seg_out_valid || seg_out_data !== out_held_data || seg_out_queue !== out_held_queue || seg_out_spilled !== out_held_spilled))
       fail("segment out dropped or changed before seg_out_ready");
-    out_wait <= rst_core_n && seg_out_valid && !seg_out_ready;
+    out_wait <= rst_core_n && !scan_mode && seg_out_valid && !seg_out_ready;
     out_held_data <= seg_out_data;
     out_held_queue <= seg_out_queue;
     out_held_spilled <= seg_out_spilled;
@@ -576,7 +579,7 @@ module sbm_tb;
 
   // seg_in_hold rules, checked every 8 cycles
   always @(posedge clk_core) begin
-    if (rst_core_n && cycle % 8 == 0 && cycle > core_release_cycle + 200 && !flush_due) begin
+    if (rst_core_n && cycle % 8 == 0 && cycle > core_release_cycle + 200 && !flush_due && !scan_mode && cycle > scan_exit_cycle + 32) begin
       if (pressure_steady(16, 1) && seg_in_hold !== '0)
         fail($sformatf("seg_in_hold %h set while seg_in_pressure is high", seg_in_hold));
       for (int q = 0; q < QUEUES; q++) begin
@@ -2217,6 +2220,144 @@ module sbm_tb;
     check_counters(0, 0, 0);
   endtask
 
+  // outputs of the block, for the scan windows
+  typedef struct packed {
+    logic                    seg_in_ready;
+    logic [QUEUES-1:0]       seg_in_hold;
+    logic                    seg_out_valid;
+    logic [SEG_BITS-1:0]     seg_out_data;
+    logic [QUEUE_BITS-1:0]   seg_out_queue;
+    logic                    seg_out_spilled;
+    logic                    axi_awvalid;
+    logic [ADDR_BITS-1:0]    axi_awaddr;
+    logic                    axi_wvalid;
+    logic [SEG_BITS-1:0]     axi_wdata;
+    logic                    axi_wlast;
+    logic                    axi_bready;
+    logic                    axi_arvalid;
+    logic [ADDR_BITS-1:0]    axi_araddr;
+    logic [TRACKER_BITS-1:0] axi_arid;
+    logic [7:0]              axi_arlen;
+    logic                    axi_rready;
+    logic                    cfg_ack;
+    logic [31:0]             cfg_rdata;
+    logic [SCAN_CHAINS-1:0]  scan_out;
+  } port_outputs_t;
+
+  function automatic port_outputs_t port_outputs();
+    return '{seg_in_ready, seg_in_hold, seg_out_valid, seg_out_data, seg_out_queue, seg_out_spilled,
+             axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wlast, axi_bready,
+             axi_arvalid, axi_araddr, axi_arid, axi_arlen, axi_rready, cfg_ack, cfg_rdata, scan_out};
+  endfunction
+
+  function automatic string moved_ports(port_outputs_t entry, port_outputs_t seen);
+    string moved;
+    moved = "";
+    if (entry.seg_in_ready !== seen.seg_in_ready || entry.seg_in_hold !== seen.seg_in_hold) moved = {moved, " segment in"};
+    if (entry.seg_out_valid !== seen.seg_out_valid || entry.seg_out_data !== seen.seg_out_data ||
+        entry.seg_out_queue !== seen.seg_out_queue || entry.seg_out_spilled !== seen.seg_out_spilled)
+      moved = {moved, " segment out"};
+    if (entry.axi_awvalid !== seen.axi_awvalid || entry.axi_awaddr !== seen.axi_awaddr ||
+        entry.axi_wvalid !== seen.axi_wvalid || entry.axi_wdata !== seen.axi_wdata ||
+        entry.axi_wlast !== seen.axi_wlast || entry.axi_bready !== seen.axi_bready)
+      moved = {moved, " AXI write"};
+    if (entry.axi_arvalid !== seen.axi_arvalid || entry.axi_araddr !== seen.axi_araddr ||
+        entry.axi_arid !== seen.axi_arid || entry.axi_arlen !== seen.axi_arlen || entry.axi_rready !== seen.axi_rready)
+      moved = {moved, " AXI read"};
+    if (entry.cfg_ack !== seen.cfg_ack || entry.cfg_rdata !== seen.cfg_rdata) moved = {moved, " register port"};
+    if (entry.scan_out !== seen.scan_out) moved = {moved, " scan_out"};
+    return moved;
+  endfunction
+
+  // Shift mode with scan_clk held low, so no clock edge reaches either root,
+  // while clk_core and clk_cfg keep running. Both modes change while both
+  // functional clocks are low, scan_mode ahead of scan_en on the way in and
+  // behind it on the way out, so that a gate with its test enable high never
+  // sees a functional edge. The fabric and the DRAM model hold their side of
+  // every port meanwhile. Returns the clk_core cycles spent in scan mode.
+  task automatic scan_window(input int unsigned cycles, input string what, output int unsigned held);
+    port_outputs_t entry;
+    port_outputs_t seen;
+    string moved;
+    longint entered;
+    int unsigned moved_cycles;
+
+    @(negedge clk_cfg);
+    @(negedge clk_core);
+    #0.1;
+    scan_mode = 1;
+    u_dram.pause = 1;
+    entered = cycle;
+    #(period_ns / 4.0);
+    scan_en = 1;
+    entry = port_outputs();
+
+    moved_cycles = 0;
+    for (int unsigned n = 1; n <= cycles; n++) begin
+      @(negedge clk_core);
+      seen = port_outputs();
+      if (seen !== entry) begin
+        if (moved_cycles == 0) begin
+          moved = moved_ports(entry, seen);
+          fail($sformatf("%s: outputs moved in scan mode with scan_clk held, %0d clk_core cycles in:%s", what, n, moved));
+        end
+        moved_cycles++;
+      end
+    end
+    if (moved_cycles > 0) $display("%s: outputs differed from scan entry in %0d of %0d cycles", what, moved_cycles, cycles);
+
+    scan_en = 0;
+    @(negedge clk_cfg);
+    @(negedge clk_core);
+    #0.1;
+    scan_mode = 0;
+    u_dram.pause = 0;
+    held = cycle - entered;
+    scan_exit_cycle = cycle;
+  endtask
+
+  // Scan mode entered in mid-traffic, as when the fabric's clock is not
+  // stopped for a scan test. No output may move while scan_mode is high, TIME
+  // must not count the cycles spent there, and the traffic must complete as
+  // usual once the block is back in functional mode. Segment out is stopped
+  // through the second window, so its valid is held high there.
+  task automatic test_scan_hold();
+    int unsigned windows = 6;
+    int unsigned held;
+    int unsigned elapsed;
+    int unsigned expected;
+    int unsigned round_trip;
+    logic [31:0] first;
+    logic [31:0] second;
+    longint start;
+
+    start_up();
+    enable_spill(REGION_A);
+    dram_rough();
+    traffic_mixed();
+    round_trip = u_dram.round_trip;
+    u_dram.round_trip = 120;
+    for (int window = 0; window < windows; window++) begin
+      wait_cycles(pick(300, 600));
+      sink_stop = window == 1;
+      reg_read(REG_TIME, first);
+      start = cycle;
+      scan_window(pick(200, 400), $sformatf("scan_hold %0d", window), held);
+      sink_stop = 0;
+      reg_read(REG_TIME, second);
+      elapsed = (second[15:0] - first[15:0]) & 16'hFFFF;
+      expected = (cycle - start - held) / 16;
+      if (elapsed + 3 < expected || elapsed > expected + 3)
+        fail($sformatf("scan_hold %0d: TIME advanced %0d units over %0d cycles, %0d of them in scan mode, expected about %0d",
+                       window, elapsed, cycle - start, held, expected));
+      $display("scan_hold %0d: %0d cycles in scan mode, TIME advanced %0d units over %0d cycles",
+               window, held, elapsed, cycle - start);
+    end
+    drain(20000);
+    u_dram.round_trip = round_trip;
+    check_counters(0, 0, 0);
+  endtask
+
   // run selection, watchdog and verdict
   string  test_name = "workload";
   int     seed = 1;
@@ -2244,6 +2385,11 @@ module sbm_tb;
     case (test_name)
       "workload": test_workload();
       "reset_core": test_reset_core();
+      "reset_core,scan_hold": begin
+        test_reset_core();
+        test_scan_hold();
+      end
+      "scan_hold": test_scan_hold();
       "reset_cfg": test_reset_cfg();
       "registers": test_registers();
       "sweep": test_sweep();

@@ -55,6 +55,7 @@ module sbm_tb_dram
   int unsigned r_gap_pct = 0;
   int unsigned r_order = 0;
   bit          follow_reset = 1;
+  bit          pause = 0;
   logic [19:0] base = '0;
   int unsigned b_error_every = 0;
   int unsigned r_error_every = 0;
@@ -318,7 +319,7 @@ module sbm_tb_dram
       aw_wait <= 0;
       w_wait <= 0;
       ar_wait <= 0;
-    end else begin
+    end else if (!pause) begin
       if (aw_wait && (!awvalid || awaddr !== aw_held))
         protocol_fail("AW dropped or changed before awready");
       if (w_wait && (!wvalid || wdata !== w_held))
@@ -357,7 +358,7 @@ module sbm_tb_dram
       rvalid <= 0;
       rlast <= 0;
       r_stray <= 0;
-    end else begin
+    end else if (!pause) begin
 
       // write requests
       if (awvalid && awready) aw_fifo.push_back(awaddr);
