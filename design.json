@@ -79,7 +79,7 @@
       "+test=reset_cfg +seed=3",
       "+test=registers +seed=4",
       "+test=sweep +seed=5",
-      "+test=order_stall +seed=6",
+      "+test=order_stall,landing_overdue +seed=6",
       "+test=deadline_wrap +seed=7",
       "+test=one_queue +seed=8",
       "+test=commits +seed=9",

@@ -239,6 +239,12 @@ module sbm_tb;
     return seg_in_pressure == level && cycle >= pressure_change_cycle + cycles;
   endfunction
 
+  // The time counter starts at 0 when the internal reset ends, at the ninth
+  // edge after rst_core_n rises. The estimate may be one unit early.
+  function automatic int unsigned time_now();
+    return ((cycle - core_release_cycle - 9) / 16) % (1 << DEADLINE_BITS);
+  endfunction
+
   // segment sink
   int unsigned sink_ready_pct = 100;
   bit          sink_stop = 1;
@@ -252,6 +258,7 @@ module sbm_tb;
   bit                    seg_read [MAX_SEGS];
   bit                    seg_rule_known [MAX_SEGS];
   bit                    seg_rule_spill [MAX_SEGS];
+  int unsigned           seg_time [MAX_SEGS];
   int unsigned           seg_pressure_changes [MAX_SEGS];
   int unsigned           seg_enable_changes [MAX_SEGS];
 
@@ -276,6 +283,8 @@ module sbm_tb;
   int unsigned writes_seen = 0;
   int unsigned beats_landed = 0;
   int unsigned lost_at_reset = 0;
+  int unsigned delivered_queues [$];
+  int          last_delivered = -1;
 
   // spill enable as software last set it
   bit          spill_enable_model = 0;
@@ -330,6 +339,7 @@ module sbm_tb;
     seg_read[serial] = 0;
     seg_rule_known[serial] = cycle >= pressure_change_cycle + 8 && !control_busy;
     seg_rule_spill[serial] = seg_in_pressure && spill_enable_model;
+    seg_time[serial] = time_now();
     seg_pressure_changes[serial] = pressure_changes;
     seg_enable_changes[serial] = enable_changes;
     pending[q].push_back(serial);
@@ -523,6 +533,8 @@ module sbm_tb;
       queue_spilled[q] = 1;
       spill_bound[q] = bound;
       spilled_out_count++;
+      if (int'(q) != last_delivered) delivered_queues.push_back(q);
+      last_delivered = q;
     end
     last_spilled[q] = seg_out_spilled;
   endfunction
@@ -2358,6 +2370,169 @@ module sbm_tb;
     check_counters(0, 0, 0);
   endtask
 
+  // Merge order rule: overdue blocks first, the oldest first, then the
+  // earliest deadline, the older block first on equal deadlines.
+  function automatic bit deadline_overdue(int unsigned deadline, int unsigned now);
+    int unsigned late;
+    late = (now - deadline) % (1 << DEADLINE_BITS);
+    return late >= 1 && late <= 32767;
+  endfunction
+
+  function automatic bit merge_first(int unsigned deadline_a, int unsigned age_a, int unsigned deadline_b,
+                                     int unsigned age_b, int unsigned now);
+    bit overdue_a;
+    bit overdue_b;
+    int unsigned gap;
+    overdue_a = deadline_overdue(deadline_a, now);
+    overdue_b = deadline_overdue(deadline_b, now);
+    if (overdue_a != overdue_b) return overdue_a;
+    if (overdue_a || deadline_a == deadline_b) return age_a < age_b;
+    gap = (deadline_b - deadline_a) % (1 << DEADLINE_BITS);
+    return gap < 32768;
+  endfunction
+
+  // Fills every landing slot with overdue one-segment blocks, then delivers
+  // them, so that every free slot keeps a deadline that has passed. More blocks
+  // are sent than the slots and the merge pipeline hold, and the slots are
+  // known to be full once reads stop while blocks still wait in DRAM.
+  localparam int PRIME_BLOCKS = 28;
+
+  task automatic fill_landing_overdue(input int unsigned first_queue, input string what);
+    longint start;
+    longint last_read;
+    int unsigned reads;
+
+    sink_stop = 1;
+    send_rounds(first_queue, PRIME_BLOCKS, 1, 0, 1);
+    wait_sent(2000);
+    start = cycle;
+    last_read = cycle;
+    reads = u_dram.reads_done;
+    while (cycle < start + 6000 && !(cycle > last_read + 400 && u_dram.reads_active == 0 && u_dram.blocks_waiting > 0)) begin
+      @(posedge clk_core);
+      if (u_dram.reads_done != reads) begin
+        reads = u_dram.reads_done;
+        last_read = cycle;
+      end
+    end
+    if (u_dram.blocks_waiting == 0 || u_dram.reads_active != 0)
+      fail($sformatf("bench: %s, landing buffer not seen full of overdue blocks (%0d blocks wait in DRAM)", what, u_dram.blocks_waiting));
+    sink_stop = 0;
+    wait_drained(4000, what);
+  endtask
+
+  // landing_overdue. Every landing slot is first left holding a deadline that
+  // has passed. Then, with segment out stopped, 16 full blocks with far
+  // deadlines commit 64 cycles apart (32 segments at the spill rate each) and
+  // take the empty slots. The landing buffer's overdue scan visits one slot
+  // per cycle, so picks 64 cycles apart meet it at every phase against the
+  // slot they take. None of the 16 is overdue, and the later a block commits,
+  // the earlier its deadline. Once segment out runs, the first two blocks
+  // (chosen while each was the only one landed) leave first and the other 14
+  // must follow the merge order rule. The two rounds start 8 cycles apart
+  // against the time counter.
+  localparam int RANKED_BLOCKS = LAND_SLOTS;
+
+  task automatic test_landing_overdue();
+    int unsigned rounds = 2;
+    int unsigned prime_queue = 100;
+    int unsigned ranked_queue = 140;
+    int unsigned round_trip;
+    int unsigned queue_of [RANKED_BLOCKS];
+    int unsigned deadline_of [RANKED_BLOCKS];
+    int unsigned age_of [RANKED_BLOCKS];
+    int unsigned expected [$];
+    int unsigned got [$];
+    int unsigned phases;
+    int unsigned now;
+    int unsigned best;
+    bit          taken [RANKED_BLOCKS];
+    bit          phase_seen [16];
+    bit          same;
+    string       order;
+    longint      start;
+
+    start_up();
+    enable_spill(REGION_A);
+    round_trip = u_dram.round_trip;
+    u_dram.round_trip = 120;
+    u_dram.b_delay_min = 8;
+    u_dram.b_delay_max = 8;
+    pressure_mode = PRESSURE_HIGH;
+    wait_cycles(20);
+
+    for (int round = 0; round < rounds; round++) begin
+      fill_landing_overdue(prime_queue, $sformatf("landing_overdue %0d fill", round));
+
+      sink_stop = 1;
+      wait_cycles(50);
+      while ((cycle - core_release_cycle) % 16 != 8 * round) @(posedge clk_core);
+      u_dram.read_queues.delete();
+      u_dram.read_cycles.delete();
+      for (int k = 0; k < RANKED_BLOCKS; k++) send(ranked_queue + k, 1, 20000 + 100 * (RANKED_BLOCKS - 1 - k), BLOCK_SEGS);
+      wait_sent(4000);
+      start = cycle;
+      while (u_dram.read_queues.size() < RANKED_BLOCKS && cycle < start + 3000) @(posedge clk_core);
+      wait_cycles(400);
+      if (u_dram.read_queues.size() != RANKED_BLOCKS || u_dram.reads_active != 0) begin
+        fail($sformatf("landing_overdue %0d: %0d of %0d blocks read with segment out stopped", round, u_dram.read_queues.size(), RANKED_BLOCKS));
+        break;
+      end
+
+      // pick phases against the order of the picks, from the AR handshakes
+      for (int p = 0; p < 16; p++) phase_seen[p] = 0;
+      for (int k = 0; k < RANKED_BLOCKS; k++) phase_seen[(u_dram.read_cycles[k] - core_release_cycle - k) % 16] = 1;
+      phases = 0;
+      for (int p = 0; p < 16; p++) phases += phase_seen[p];
+
+      // the reference order, from the deadlines stored at arrival
+      now = time_now();
+      for (int k = 0; k < RANKED_BLOCKS; k++) begin
+        queue_of[k] = u_dram.read_queues[k];
+        age_of[k] = k;
+        deadline_of[k] = (seg_time[pending[queue_of[k]][0]] + 20000 + 100 * (ranked_queue + RANKED_BLOCKS - 1 - queue_of[k])) % (1 << DEADLINE_BITS);
+        taken[k] = k < 2;
+      end
+      expected.delete();
+      expected.push_back(queue_of[0]);
+      expected.push_back(queue_of[1]);
+      for (int n = 2; n < RANKED_BLOCKS; n++) begin
+        best = RANKED_BLOCKS;
+        for (int k = 0; k < RANKED_BLOCKS; k++)
+          if (!taken[k] && (best == RANKED_BLOCKS || merge_first(deadline_of[k], age_of[k], deadline_of[best], age_of[best], now)))
+            best = k;
+        taken[best] = 1;
+        expected.push_back(queue_of[best]);
+      end
+
+      delivered_queues.delete();
+      last_delivered = -1;
+      sink_stop = 0;
+      wait_drained(4000, $sformatf("landing_overdue %0d", round));
+      got.delete();
+      for (int i = 0; i < delivered_queues.size(); i++)
+        if (delivered_queues[i] >= ranked_queue && delivered_queues[i] < ranked_queue + RANKED_BLOCKS) got.push_back(delivered_queues[i]);
+      order = "";
+      for (int i = 0; i < got.size(); i++) order = {order, $sformatf(" %0d", got[i])};
+      same = got.size() == expected.size();
+      for (int i = 0; same && i < got.size(); i++) same = got[i] == expected[i];
+      if (!same) begin
+        fail($sformatf("landing_overdue %0d: blocks left segment out in the order%s", round, order));
+        order = "";
+        for (int i = 0; i < expected.size(); i++) order = {order, $sformatf(" %0d", expected[i])};
+        $display("  the merge order rule gives%s", order);
+      end else begin
+        $display("landing_overdue %0d: %0d blocks in merge order, picks at %0d of 16 phases:%s", round, got.size(), phases, order);
+      end
+    end
+
+    u_dram.round_trip = round_trip;
+    u_dram.b_delay_min = 4;
+    u_dram.b_delay_max = 16;
+    drain(10000);
+    check_counters(0, 0, 0);
+  endtask
+
   // run selection, watchdog and verdict
   string  test_name = "workload";
   int     seed = 1;
@@ -2394,6 +2569,11 @@ module sbm_tb;
       "registers": test_registers();
       "sweep": test_sweep();
       "order_stall": test_order_stall();
+      "order_stall,landing_overdue": begin
+        test_order_stall();
+        test_landing_overdue();
+      end
+      "landing_overdue": test_landing_overdue();
       "deadline_wrap": test_deadline_wrap();
       "one_queue": begin
         test_one_queue();

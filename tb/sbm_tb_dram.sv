@@ -87,6 +87,7 @@ module sbm_tb_dram
   int unsigned queue_reads [QUEUES];
   int unsigned queue_blocks [QUEUES];
   int unsigned read_queues [$];
+  longint      read_cycles [$];
   logic        r_stray = 0;
 
   // storage: one 512-bit word per segment of the 1 MB region
@@ -144,6 +145,7 @@ module sbm_tb_dram
     end
     for (int id = 0; id < IDS; id++) read_active[id] = 0;
     read_queues.delete();
+    read_cycles.delete();
     blocks_waiting = 0;
     reads_active = 0;
     stray_b_phase = 0;
@@ -257,6 +259,7 @@ module sbm_tb_dram
     slot_state[slot] = READING;
     queue_reads[slot_queue[slot]]++;
     read_queues.push_back(slot_queue[slot]);
+    read_cycles.push_back(cycle);
 
     jitter = pick(0, jitter_max);
     read_active[id] = 1;
