@@ -7,6 +7,9 @@ reads, segment out) and checks it against the spill rules: which segments
 spill, which slot and address each spilled segment is written to, when a
 block closes, what a refetch must read, and the order segment out must keep.
 
+merge_order gives the order in which the merge takes landed blocks that
+wait together, by the overdue and deadline rule.
+
 A trace is a JSON-lines file, one event per line:
 
     {"event": "config", "enable": 1, "base": 1250999271424, "horizon": 2064}
@@ -54,6 +57,25 @@ def earlier(a, b):
 
 def overdue(deadline, now):
     return 1 <= (now - deadline) % DEADLINE_RANGE <= DEADLINE_CAP
+
+
+def merge_order(blocks, now):
+    """Order in which the merge takes deliverable blocks that wait together.
+
+    blocks holds (name, deadline, age) tuples, a lower age for a block assigned
+    to its landing slot earlier. Overdue blocks go first, the oldest first, then
+    the earliest deadline, and the older block on equal deadlines."""
+    late = sorted((block for block in blocks if overdue(block[1], now)), key=lambda block: block[2])
+    waiting = [block for block in blocks if not overdue(block[1], now)]
+    order = [block[0] for block in late]
+    while waiting:
+        best = waiting[0]
+        for block in waiting[1:]:
+            if earlier(block[1], best[1]) or (block[1] == best[1] and block[2] < best[2]):
+                best = block
+        waiting.remove(best)
+        order.append(best[0])
+    return order
 
 
 class Block:
@@ -394,8 +416,27 @@ def planted_faults(trace):
     return faults
 
 
+def merge_cases():
+    """Merge order cases: (what, blocks, now, expected order)."""
+    later_first = [(f"q{k}", 20000 + 100 * (15 - k), k) for k in range(16)]
+    return [
+        ("later blocks with earlier deadlines", later_first, 400, [f"q{k}" for k in range(15, -1, -1)]),
+        ("two overdue blocks ahead, oldest first", later_first[:4] + [("late1", 390, 5), ("late0", 395, 4)], 400,
+         ["late0", "late1", "q3", "q2", "q1", "q0"]),
+        ("deadlines across the wrap", [("a", 10, 0), ("b", 65530, 1), ("c", 65530, 2)], 65000, ["b", "c", "a"]),
+        ("an overdue block across the wrap", [("a", 65535, 1), ("b", 40, 0)], 20, ["a", "b"]),
+    ]
+
+
 def self_test():
     failed = 0
+    for what, blocks, now, expected in merge_cases():
+        order = merge_order(blocks, now)
+        if order != expected:
+            print(f"FAIL merge order ({what}): {order}, expected {expected}")
+            failed += 1
+        else:
+            print(f"merge order ({what}): {' '.join(order)}")
     for seed in (1, 2, 3):
         trace = generate(seed)
         spills = sum(1 for event in trace if event["event"] == "write")
