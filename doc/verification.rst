@@ -25,10 +25,15 @@ for 16 cycles, a queue whose spilled segments have not all been read back
 from DRAM must have its bit of ``seg_in_hold`` set. The register host runs the four-phase handshake
 on clk_cfg.
 
+Sign-off accepts at most twelve runs. Two of them therefore go on with a
+second test once the first has drained: reset_core with scan_hold, and
+order_stall with landing_overdue. Every test starts with a core reset, and
+each can also be run alone (``+test=scan_hold``, ``+test=landing_overdue``).
+
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - test
      - what it covers
    * - workload
      - the throughput figures (all-spill rate, refetch backlog, merge with
@@ -36,6 +41,9 @@ on clk_cfg.
    * - reset_core
      - ``rst_core_n`` alone in mid-traffic, in each window of the register
        handshake, with a segment and a register access right after it
+   * - scan_hold (reset_core run)
+     - six windows in shift mode with ``scan_clk`` held low, in mid-traffic,
+       while clk_core and clk_cfg keep running
    * - reset_cfg
      - ``rst_cfg_n`` alone in mid-traffic, in twelve windows of the
        handshake, with an access right after it
@@ -53,6 +61,9 @@ on clk_cfg.
        consecutive cycles once it runs again, an on-chip segment ahead of
        spilled segments of its queue with segment out stopped, and refetch
        in deadline order
+   * - landing_overdue (order_stall run)
+     - the merge's choice between queues when every free landing slot still
+       holds a deadline that has passed
    * - deadline_wrap
      - segment out stopped for 535,000 cycles, more than half the deadline
        range, with deadlines over the whole range
@@ -89,8 +100,9 @@ Results
 =======
 
 All twelve runs pass (``signoff run signoff/farsund_sbm.toml`` with ``--only
-lock,design,bench``, ``--only mutants`` and ``--only coverage``). Together
-they simulate 984 us, of which deadline_wrap takes 572 us, in about 33 s.
+lock,design,bench``, ``--only mutants`` and ``--only design,bench,coverage``).
+Together they simulate 1,004 us, of which deadline_wrap takes 572 us, in
+17.4 s of simulation. The bench check took 47 s, building included.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +121,7 @@ they simulate 984 us, of which deadline_wrap takes 572 us, in about 33 s.
      - 269.8
    * - mutants caught, all logic
      - 26 of 30
-     - 27 of 30
+     - 29 of 30
    * - mutants caught, control logic
      - 14 of 20
      - 20 of 20
@@ -120,19 +132,26 @@ they simulate 984 us, of which deadline_wrap takes 572 us, in about 33 s.
      - 90%
      - 99.74%
 
-The figures are from ``signoff run`` with ``--only
-design,bench,coverage`` and ``--only mutants`` on the RTL of commit 3ecbf71
-with the bench of the commit after it. Three mutants
-survive, and none can be seen at the ports, as far as we could find. The
-pressure register's reset value inverted makes pressure read 1 in the first
-cycle after reset, while segment in is still closed for the clear pass. A
-landing slot's overdue check taken as valid for an empty slot
-(``check_valid`` stuck at 1) only marks a block overdue, which changes the
-choice between queues, whose order the interface leaves free. The third
-ties the select input of a root clock mux's inverter to 0. In functional
-mode ``scan_mode`` is 0, so nothing changes. In scan mode the mux then
-passes both clocks, and since the functional clock inputs are held in a
-scan test, no bench run can show it. The bench never sets ``scan_mode``.
+The figures are from those three ``signoff run`` calls on the RTL of
+commit 3ecbf71 with the bench of commit 4fdeab7. One mutant survives, and
+no port can show it. It inverts the reset value of the pressure port stage,
+so the stage reads 1 while the core is in reset. Admission's own pressure
+register, which is reset too, takes that 1 at the first edge after the
+reset and keeps it for one cycle. In that cycle CONTROL.spill_enable is
+still 0 from the reset, no queue has spilled occupancy or an open block,
+and segment in is closed for the clear pass, so no spill decision, sweep
+close or bit of ``seg_in_hold`` depends on it. From the next cycle both
+registers follow ``seg_in_pressure``.
+
+Two mutants that survived the run before are now caught. The first ties
+the input of the core root mux's select inverter to 0, so in scan mode the
+root passes clk_core as well as ``scan_clk``. The earlier runs never set
+``scan_mode``, and the scan_hold test now does, with clk_core running (see
+Scan mode with clk_core running). The second takes the landing buffer's
+overdue check as valid in every cycle, so a block assigned to a free slot
+while the scan visits it is checked against the deadline of the slot's last
+block and can be marked overdue. The landing_overdue test catches the
+changed order (see Overdue scan of free landing slots).
 
 Three control mutants survived earlier runs and are now caught. The first
 stops the busy bit of queue 171 from ever being updated, so
@@ -218,8 +237,124 @@ outstanding.
      - ``registers: 293 B and 157 R error responses, 3 stray B, 24 stray R
        (8 on an ID whose AR waited)``, then ``BENCH PASS``
 
+Scan mode with clk_core running
+===============================
+
+A scan test need not stop the fabric's clock, so the scan_hold test enters
+shift mode (``scan_mode`` and ``scan_en`` high) in mid-traffic while
+clk_core and clk_cfg keep running. ``scan_clk`` is held low, so no edge may
+reach either clock tree. At RTL the scan pins are not chained, and in a
+netlist with chains a held ``scan_clk`` moves no flop either, so the test
+means the same on both. Both modes change while clk_core and clk_cfg are
+low, ``scan_mode`` before ``scan_en`` on the way in and after it on the way
+out, so that no clock gate with its test enable high sees a functional
+edge.
+
+The traffic is that of the other mixed runs, with the DRAM round trip
+shortened to 120 cycles. Pressure and ``seg_out_ready`` keep changing in
+each window, while the bench and the DRAM model hold every valid, ready
+and payload that they drive and take no transfer. Segment out is stopped
+through the second window, so its valid is held high there. Each window
+lasts 200 to 400 clk_core cycles and has these checks:
+
+- No output of the block, ``scan_out`` and the register port included,
+  may differ from its value at scan entry in any cycle of the window.
+- TIME is read before and after the window and must advance by the cycles
+  spent outside scan mode, to within 3 units.
+- After six windows the traffic must drain with every scoreboard check, and
+  the error counters must read 0.
+
+Overdue scan of free landing slots
+==================================
+
+The landing buffer marks blocks overdue with a scan that visits one slot
+per cycle, and a slot that is freed and assigned again while its check is
+in flight is skipped for that round. A free slot still holds the deadline
+of its last block. If the scan took that deadline as valid, a block newly
+assigned to the slot could be marked overdue and would then leave ahead of
+blocks with earlier deadlines. The interface leaves the order between
+queues free, but the specification fixes the merge's choice (section
+Merge), so the bench checks it against that rule: overdue blocks first,
+the oldest first, then the earliest deadline.
+
+The landing_overdue test runs two rounds, with the DRAM round trip
+shortened to 120 cycles and B answered 8 cycles after its W. Each round has
+two steps:
+
+1. With segment out stopped, 28 one-segment blocks with deadline 0 are
+   sent, more than the 16 slots and the merge pipeline hold. Once reads
+   stop while blocks still wait in DRAM, every slot holds an overdue block.
+   Segment out then runs until they are all out, and every slot is free
+   with a deadline that has passed.
+2. With segment out stopped again, 16 queues send one full block each, back
+   to back, with deadlines 20,000 units ahead and 100 units earlier for
+   every later block. Each block commits 64 cycles after the one before it
+   (32 segments at the spill rate), so the picks meet the scan at every
+   phase against the slot they take. The bench counts the phases from the
+   AR handshakes. Once all 16 blocks have been read, segment out runs and
+   the blocks must leave in the order of the rule, computed from the
+   deadlines stored at arrival. The first two are taken while each is the
+   only block landed, and the other 14 must leave latest arrival first.
+
+The second round starts 8 cycles later against the time counter than the
+first, so the picks that meet the scan at the critical phase fall on other
+blocks.
+
+Scan and landing tests on mutated RTL
+=====================================
+
+Each test was run on the RTL and on a copy of the RTL with one mutant
+applied by hand, as part of its run in the sign-off list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - RTL
+     - run
+     - result
+   * - as committed
+     - reset_core,scan_hold seed 2
+     - ``scan_hold 0: 234 cycles in scan mode, TIME advanced 7 units over
+       338 cycles`` and five more windows, then ``BENCH PASS``
+   * - core root mux inverter input tied to 0
+     - reset_core,scan_hold seed 2
+     - ``BENCH FAIL cycle 27237: scan_hold 0: outputs moved in scan mode
+       with scan_clk held, in cycle 1 of the window: AXI write``, different
+       in all 229 cycles of the window, then writes of data that no segment
+       carried
+   * - as committed
+     - order_stall,landing_overdue seed 6
+     - ``landing_overdue 0: 16 blocks in merge order, picks at 16 of 16
+       phases``, the same for round 1, then ``BENCH PASS``
+   * - landing ``check_valid`` stuck at 1
+     - order_stall,landing_overdue seed 6
+     - ``landing_overdue 0: blocks left segment out in the order 140 141
+       142 143 155 154`` and on to 144, where the rule gives ``140 141 155
+       154`` and on to 142. In round 1 blocks 150 and 151 left third and
+       fourth.
+
+The sign-off mutant run (section Results) drew both mutants and names the
+same runs as the ones that caught them.
+
+Both runs, and scan_hold alone, were also built on the synthesized netlist
+of the sixth full pass with zero-delay cell models and run from random
+starts (Verilator seeds 1, 5 and 7). All passed, with 16 of 16 pick phases
+in both landing_overdue rounds. The final netlist, which has the scan
+chains, was not simulated.
+
 Weaknesses
 ==========
+
+- The scan_hold test holds ``scan_clk`` low. No capture or shift edge is
+  given in the bench, because the RTL has no chains and a shifted netlist
+  would not return to the state that the scoreboard expects. The shift
+  itself is covered by the scan shift simulation (see the project's own
+  checks).
+- landing_overdue relies on each pick coming at a fixed delay after its
+  block's commit, so that 16 picks 64 cycles apart meet the overdue scan at
+  every phase. The run prints how many phases its picks reached (16 of 16
+  in both rounds), but it does not fail when that number drops.
 
 - Verilator is a two-state simulator, so the bench's checks for unknown
   values mean nothing there. The four-state reset simulation in Icarus

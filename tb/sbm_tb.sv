@@ -2311,7 +2311,7 @@ module sbm_tb;
       if (seen !== entry) begin
         if (moved_cycles == 0) begin
           moved = moved_ports(entry, seen);
-          fail($sformatf("%s: outputs moved in scan mode with scan_clk held, %0d clk_core cycles in:%s", what, n, moved));
+          fail($sformatf("%s: outputs moved in scan mode with scan_clk held, in cycle %0d of the window:%s", what, n, moved));
         end
         moved_cycles++;
       end
