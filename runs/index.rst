@@ -219,3 +219,24 @@ standard-cell area in um2 without macros.
      - not reached
      - n/a
      - Clock cells on rail ends and leaves
+   * - clock trunk study
+     - eight builds of a designed tree at the tree stage from the fifth
+       pass's placement (scratch); clock repair once, on build 6
+     - +14.3 (build 6, clock repair)
+     - 0
+     - -7.5 (SS), -60.7 (FF), build 6 after clock repair
+     - n/a
+     - not reached
+     - n/a
+     - Clock trunk study
+   * - seventh full pass
+     - final database and GDS (RTL of commit 3ecbf71, rail-end feeds,
+       clock cells off rail ends, leaves split from 30 um, schedule stage
+       on the routed database); whole sign-off run
+     - +20.7 (flow's final report)
+     - 0
+     - +16.7 (SS), +3.0 (FF), flow's final report
+     - 0
+     - 0 after detailed route
+     - see Seventh full pass
+     - Seventh full pass
