@@ -109,9 +109,10 @@ Achieved offsets
 Achieved offsets are measured by ``make check-clock``. The limits are 20 ps
 from intent at SS, 350 ps of insertion at SS and 80 ps of skew among
 unscheduled endpoints at SS and FF. The columns below come from the final
-database of the sixth full pass with its extracted parasitics
-(``6_final.odb`` and ``6_final.spef``, record Sixth full pass). Each range
-runs over the pins of the row.
+database of the seventh full pass with its extracted parasitics
+(``6_final.odb`` and ``6_final.spef``, record Seventh full pass), after the
+schedule stage on the routed database had moved nine of the twelve tap
+buffers to their RVT twins. Each range runs over the pins of the row.
 
 .. list-table::
    :header-rows: 1
@@ -122,50 +123,49 @@ runs over the pins of the row.
      - FF
    * - regfile read clocks
      - -100
-     - -129.1 to -115.8
-     - -70.1 to -57.1
+     - -127.2 to -112.0
+     - -73.8 to -58.4
    * - regfile write clocks
      - 0
-     - -19.9 to -7.4
-     - -0.8 to +2.1
+     - -15.5 to -5.5
+     - -0.7 to +2.4
    * - staging macro clocks
      - -100
-     - -120.6 to -109.6
-     - -71.3 to -65.8
+     - -111.4 to -101.1
+     - -67.0 to -63.7
    * - landing macro clocks
      - -100
-     - -131.9 to -99.4
-     - -73.4 to -54.8
+     - -129.8 to -102.4
+     - -75.9 to -57.1
    * - tag macro clocks
      - -60
-     - -88.8 to -69.1
-     - -47.6 to -31.3
+     - -83.2 to -76.2
+     - -47.0 to -43.2
 
-Four pins are more than 20 ps from intent at SS: one regfile read clock
-(-129.1 ps), one landing clock (-131.9 ps), one staging clock (-120.6 ps)
-and one tag macro clock (-88.8 ps against -60). Every one of them is early.
-The tree stage had put all twelve pins within 20 ps of intent but one, and
-after clock repair and routing each pin came out earlier against the
-unscheduled mean (5 to 35 ps, 17 ps on average, in the fifth pass, whose
-tree this pass shares), so a single shift of every tap cannot bring them
-all within 20 ps.
+Three pins are more than 20 ps from intent at SS: one landing clock
+(-129.8 ps), one regfile read clock (-127.2 ps) and one tag macro clock
+(-83.2 ps against -60). All three are early. Routing had put them 37.7,
+36.6 and 32.0 ps early, and an RVT twin makes a tap only about 8 to 9 ps
+later, so the threshold swap alone cannot bring them in. A smaller tap
+buffer would (a BUFx8 RVT tap made the sixth pass's worst landing pin
+27 ps later by estimate), but it needs the ECO route that the flow leaves
+off.
 
-Insertion at SS is 457.4 ps, and the skew among unscheduled endpoints is
-82.3 ps at SS and 55.2 ps at FF, so both insertion and SS skew are over
-their limits. The skew runs from one register of the merge output that
-hangs on an upper net of its gate's subtree (375.1 ps) to the small gates
-of the refetch window entries (up to 457.4 ps). The mean of the
-unscheduled endpoints is 416.1 ps at SS, about 115 ps over the 300 ps
-budget, because the tree builder delays the ungated registers to match the
-clock gates' deeper subtrees (records Clock tree experiments and Clock
-insertion study). In the earlier passes insertion was 468.3, 461.3, 448.9,
-449.9 and 457.0 ps, and the SS skew 109.1, 88.0, 85.5, 72.5 and 83.2 ps.
-
-The flow now also balances the leaves inside the gated subtrees and splits
-leaves from 30 um on (record Clock cells on rail ends and leaves). On the
-placed tree of build C there, all twelve pins came within 20 ps of intent
-and the skew was 80.9 ps at SS, against 80.6 ps for this pass's tree, with
-the latest pin 14 ps later; no routed build of that flow exists yet.
+Insertion at SS is 468.8 ps, and the skew among unscheduled endpoints is
+88.8 ps at SS and 67.2 ps at FF, so both insertion and SS skew are over
+their limits. The mean of the unscheduled endpoints is 419.2 ps at SS. The
+latest pin is a segment-out skid register
+(``u_seg_out.skid_data[34]``). The seventh pass is the first routed build of
+the leaf balance inside the gated subtrees and of the 30 um leaf split.
+Both made the placed tree look better (record Clock cells on rail ends and
+leaves) and the routed one worse, against 457.4 ps and 82.3 ps in the
+sixth pass. In the earlier passes insertion was 468.3, 461.3, 448.9,
+449.9, 457.0 and 457.4 ps, and the SS skew 109.1, 88.0, 85.5, 72.5, 83.2
+and 82.3 ps. The tree builder delays the ungated registers to match the
+clock gates' deeper subtrees, which keeps the mean about 120 ps over the
+300 ps budget. A designed trunk with gate copies reached 312.9 ps at the
+tree stage by estimate, but does not yet hold through clock repair (record
+Clock trunk study).
 
 Hold-buffer area
 ================
