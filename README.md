@@ -9,7 +9,7 @@ It is one flat ASAP7 block at 937.5 MHz with ten SRAM macros.
 
 ![routed block](runs/6_final.png)
 
-The picture shows the final database of the sixth full pass (`make
+The picture shows the final database of the seventh full pass (`make
 final`): the four landing macros flush with the south and east edges, the
 staging and tag macros stacked in the middle of the south edge, the two
 regfiles on the west edge, the M8 and M9 mesh of the power grid over
@@ -17,7 +17,9 @@ everything, and the segment pins along the north edge.
 
 Three more pictures show the same pass at earlier stages. They are generated
 by `flow/image.tcl` from the databases named below, written to
-build/flow/reports/ by the make targets, and copied to runs/.
+build/flow/reports/ by the make targets, and copied to runs/. The placement
+picture came out byte for byte as the sixth pass's, whose placement had no
+rail-end feeds.
 
 | picture | target | database | contents |
 | --- | --- | --- | --- |
