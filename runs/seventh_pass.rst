@@ -135,4 +135,79 @@ although global route logged GRT-0273 on eight of them.
 Sign-off run
 ============
 
-SIGNOFF_RESULTS
+The sign-off run took 2 h 7 min for its checks (the clock and routing
+groups ended at 7,611 s) and ended::
+
+  SIGNOFF FAIL farsund_sbm (not signed off): 25 passed; failed: ir; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run was made in a clone outside the project's usual folder, so the
+lock group found no reference lock and reported N/A. ``signoff lock`` in
+the project folder passes on the same limits file. ir failed only because
+nothing was left under its pending row (the row is removed), and its drop
+items pass::
+
+  FAIL  ir           2 of 3 items passed, 4939 s
+          fail pending/*: nothing fails under the pending row farsund_sbm:ir: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - sixth pass
+     - seventh pass
+     - worst node
+   * - VDD
+     - 2.42% (16.9 mV at skew_tap_0)
+     - 1.66% (11.6 mV)
+     - regfile u_spill.u_admission.g_bank[0] pin at (5.26, 75.60) um
+   * - VSS
+     - 3.23% (22.6 mV at skew_tap_11)
+     - 1.52% (10.6 mV)
+     - regfile u_spill.u_admission.g_bank[1] pin at (5.26, 112.80) um
+
+The row ends west of the tag macro no longer hold the worst node. Both
+rails now peak at the west-edge regfiles, whose drop the grid study had put
+at 12.0 and 10.5 mV. clocks stays open on clock-pin slew at TT::
+
+  fail slew/func/TT: 62.688 ps (at most 60), u_regs.spill_base[7]$_SDFFE_PP0P_/CLK; 8 of 34050 pins over
+
+The 30 um split removed the landing leaf of the sixth pass from the list,
+and another leaf, in the register block, took its place with 8 pins at
+62.7 ps. That leaf was not examined in this run.
+
+Worst slack per mode and corner, from the group's path reports
+(``build/signoff/full/timing/MODE/CORNER``). TNS is 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+   * - func SS
+     - +20.7 ps
+     - +19.2 ps
+   * - func TT
+     - +184.0 ps
+     - +9.4 ps
+   * - func FF
+     - +240.4 ps
+     - +3.0 ps
+   * - shift SS
+     - +6.49 ns
+     - +13.1 ps
+   * - shift TT
+     - +6.62 ns
+     - +9.4 ps
+   * - shift FF
+     - +6.69 ns
+     - +3.0 ps
+
+Other groups: drc passes (51,343 markers in 16 stock rules, not judged),
+lvs 7 of 7, routing 6 of 6, electrical 13 of 13, gatesim 24 of 24, mutants
+2 of 2 (27 of 30 and 20 of 20 on the bench of this run), coverage, equiv,
+crossings, power (103.07 mW) and goals (die 71,034 um2 against 71,100)
+pass. The project checks beside it: check-clock fails (above),
+check-clock-rule, check-hold (15,434 hold buffers, 1,125.14 of 23,298.97
+um2, 4.83%), check-vt (469 SLVT of 147,712 cells, 0.32%), check-scan (16
+chains), check-shift and check-xstate pass. The run wrote runs/signoff.csv.

@@ -30,47 +30,45 @@ rail-end feeds.
 ## Targets and results
 
 Figures come from the runs named in the last column; their records in runs/
-give the tool lines. The sixth full pass built the frozen RTL (commit
-3ecbf71) with the flow of commit 5dd2f01, from global route on (the earlier
-stages' inputs were those of the fifth pass, whose results the build folder
-held), and its whole sign-off run (`make signoff RECORD=1 THREADS=12` from a
-clean checkout, 1 h 42 min of flow and 2 h 17 min of sign-off) ended SIGNOFF
-FAIL: 24 groups pass; slack and electrical fail only because their pending
-rows from the fifth pass had nothing left to cover (the rows are removed);
-clocks and ir are open. The block is not signed off. The flow has changed
-since in the clock stages (record Clock cells on rail ends and leaves); no
-whole run has built that change yet.
+give the tool lines. The seventh full pass built the frozen RTL (commit
+3ecbf71) with the flow of commit 9c67202 from the floorplan on, and its
+whole sign-off run (`make signoff RECORD=1 THREADS=12` from a clean
+checkout, about 2 h 20 min of flow and 2 h 7 min of sign-off) ended SIGNOFF
+FAIL: 25 groups pass; ir fails only because its pending row from the sixth
+pass had nothing left to cover (the row is removed); clocks is open. The
+block is not signed off. The later commits add the bench runs scan_hold and
+landing_overdue, the view check and records; they change no flow stage.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +11.4 ps at SS, met in both modes at every corner, TNS 0 | Sixth full pass (whole sign-off run) |
-| hold | closed at SS and FF | met: func +19.8 ps SS, +9.0 ps TT, +3.0 ps FF; shift +4.0 ps SS, +5.5 ps TT, +3.0 ps FF | Sixth full pass (whole sign-off run) |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +20.7 ps at SS, met in both modes at every corner, TNS 0 | Seventh full pass (whole sign-off run) |
+| hold | closed at SS and FF | met: func +19.2 ps SS, +9.4 ps TT, +3.0 ps FF; shift +13.1 ps SS, +9.4 ps TT, +3.0 ps FF | Seventh full pass (whole sign-off run) |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
 | outline | 2:1 at 52% starting utilization | 376.92 x 188.46 um die (71,034 um2), 52.07%; 56% after global route | Fifth full pass (the sixth reused its floorplan) |
 | pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
-| clock insertion at SS | 350 ps or less | 457.4 ps with extracted parasitics, not met; three approaches have missed it (records Clock tree experiments and Clock insertion study) | Sixth full pass |
-| skew, unscheduled endpoints | 80 ps or less | not met at SS: 82.3 ps at SS, 55.2 ps at FF | Sixth full pass |
-| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not met: 62.2 ps on 8 of 34,050 register clock pins, all on one leaf (fourth pass 81.7 ps on 144, third pass 78.8 ps on 258) | Sixth full pass (whole sign-off run) |
-| scheduled offsets | within +/-110 ps, achieved within 20 ps | 8 of 12 within 20 ps at SS; four pins land 20.6 to 31.9 ps early (document Skew schedule) | Sixth full pass |
-| hold buffers | under 10% of cell area | 4.00% (12,595 buffers, 918.18 of 22,927.46 um2) | Sixth full pass |
-| SLVT share | 28% of cells at most | 0.30% (436 of 144,336 cells) | Sixth full pass |
-| slew | 320 ps | met: signoff electrical passes in both modes at every corner (fifth pass 321.9 ps on one net) | Sixth full pass (whole sign-off run) |
-| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Sixth full pass |
+| clock insertion at SS | 350 ps or less | 468.8 ps with extracted parasitics, not met; four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Seventh full pass |
+| skew, unscheduled endpoints | 80 ps or less | not met at SS: 88.8 ps at SS, 67.2 ps at FF | Seventh full pass |
+| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not met: 62.7 ps on 8 of 34,050 register clock pins, at u_regs.spill_base[7] (sixth pass 62.2 ps on 8 pins of a landing leaf) | Seventh full pass (whole sign-off run) |
+| scheduled offsets | within +/-110 ps, achieved within 20 ps | 9 of 12 within 20 ps at SS after the routed schedule stage; three pins land 23.2 to 29.8 ps early (document Skew schedule) | Seventh full pass |
+| hold buffers | under 10% of cell area | 4.83% (15,434 buffers, 1,125.14 of 23,298.97 um2) | Seventh full pass |
+| SLVT share | 28% of cells at most | 0.32% (469 of 147,712 cells) | Seventh full pass |
+| slew | 320 ps | met: signoff electrical passes in both modes at every corner | Seventh full pass (whole sign-off run) |
+| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Seventh full pass |
 | shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Sixth full pass (`make check-shift`) |
-| detailed route | no violations | 0 after seven passes, no antenna violation; signoff routing passes | Sixth full pass (whole sign-off run) |
-| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Sixth full pass (whole sign-off run) |
-| DRC | no class beyond a stock block's | passes on 145 of 722 windows; 45,749 markers in 16 stock classes | Sixth full pass (whole sign-off run) |
-| static IR drop | 2% per rail | not met: 2.42% on VDD (16.9 mV), 3.23% on VSS (22.6 mV); 42 and 105 nodes over 2%, all at one row end beside a tag macro where clock buffers and two skew-schedule taps sit, 10.3 um beyond the rows' last strap | Sixth full pass (whole sign-off run) |
+| detailed route | no violations | 0, no antenna violation; signoff routing passes | Seventh full pass (whole sign-off run) |
+| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Seventh full pass (whole sign-off run) |
+| DRC | no class beyond a stock block's | passes; 51,343 markers in 16 stock classes | Seventh full pass (whole sign-off run) |
+| static IR drop | 2% per rail | met: 1.66% on VDD (11.6 mV), 1.52% on VSS (10.6 mV), worst at the west-edge regfiles; the row ends west of the tag macro are fed by their own straps | Seventh full pass (whole sign-off run) |
 | constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Sixth full pass (whole sign-off run) |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
 | admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 20 of 20 (signoff mutants passes; survivors 17, 21 and 26) | Sixth full pass (whole sign-off run) |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 with the bench runs scan_hold and landing_overdue (`signoff run --only mutants` on commit 586d601, survivor 21); the seventh pass's sign-off run, on the earlier bench, had 27 of 30 | mutants run, seventh full pass |
 | coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Sixth full pass (whole sign-off run) |
-| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Sixth full pass (whole sign-off run) |
+| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Seventh full pass (whole sign-off run) |
 | size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 120,662 synthesized cells; 144,336 standard cells in the final database | Sixth full pass |
 
 ## RTL freeze
@@ -98,39 +96,33 @@ report, a review or a failing test.
 ## Status
 
 Every unit is written at full size, and the bench passes its twelve runs.
-The flow has run six times from synthesis to the GDS (records First to
-Sixth full pass), and the third, fifth and sixth passes have had whole
-sign-off runs. In the sixth, 24 groups pass, among them bench, coverage, mutants,
-equivalence, gate-level simulation, the constraint audits, routing, DRC
-and LVS; slack and electrical fail only on their stale pending rows. Setup and hold are met in both
-modes at SS, TT and FF, and no net is over the slew limit. What is left
-is open:
+The flow has run seven times from synthesis to the GDS (records First to
+Seventh full pass), and the third, fifth, sixth and seventh passes have had
+whole sign-off runs. The seventh (flow of commit 9c67202, RTL of commit
+3ecbf71) ended SIGNOFF FAIL with 25 groups passing, among them slack,
+electrical, bench, coverage, mutants, equivalence, gate-level simulation,
+the constraint audits, routing, DRC and LVS. ir failed only on its stale
+pending row: the static drop is now 1.66% on VDD and 1.52% on VSS, within
+2%, because every rail end more than 2.5 um beyond its last strap gets a
+strap pair of its own. The block is not signed off. What is left is open:
 
-- static drop, 2.42% on VDD and 3.23% on VSS, at one row end beside a tag
-  macro, where clock buffers and two skew-schedule tap buffers sit 10.3 um
-  beyond the rows' last strap;
-- clock-pin slew at TT, 62.2 ps on 8 register clock pins of one leaf;
-- clock insertion, 457.4 ps against 350 ps, with the skew among
-  unscheduled sinks 2.3 ps over its limit at SS and four scheduled pins
-  more than 20 ps early.
-
-The flow now moves clock cells off such rail ends, splits clock leaves from
-30 um on and balances the leaves inside the gated subtrees (record Clock
-cells on rail ends and leaves). Those changes were built through the clock
-stages only, in scratch folders; no routed database or sign-off figure of
-them exists yet.
+- clock-pin slew at TT, 62.7 ps on 8 register clock pins of one leaf;
+- clock insertion, 468.8 ps against 350 ps, with the skew among
+  unscheduled sinks at 88.8 ps at SS (limit 80) and three scheduled pins
+  23 to 30 ps early after the routed schedule stage.
 
 signoff/pending lists every open item with its figure.
 
 The clock tree misses its insertion target because the tree builder delays
 the ungated registers to match the clock gates' deeper subtrees, and
 because the far corner lies 376 um from the root at the middle of the north
-edge. Copying the gates down to their leaf clusters removed the padding in
-a scratch study but still left the tree about 70 ps over the limit by
-estimate (records Clock tree experiments and Clock insertion study). The
-clock rule keeps double spacing at the default width, because the first
-detailed route could not clear the shapes of the double-width version
-(specification, section Clock tree and skew schedule).
+edge. A designed H-tree trunk with the gates copied to their leaf clusters
+and SLVT clock cells reached 312.9 ps at the tree stage by estimate, but
+its macro offsets and hold after clock repair are not yet closed, so it is
+kept on the branch clock-trunk and not in the flow (record Clock trunk
+study). The clock rule keeps double spacing at the default width, because
+the first detailed route could not clear the shapes of the double-width
+version (specification, section Clock tree and skew schedule).
 
 The design is more than twice the planned size, because the architecture's
 512-bit storage (landing write queues, port register slices, staging
