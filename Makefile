@@ -29,15 +29,16 @@ floorplan-check: place
 
 ci: bench early floorplan-check
 
-# The whole sign-off: the flow to GDS, every group of signoff in both modes
-# and at every corner that the limits name, and beside it the project's own
+# The whole sign-off: the flow to GDS and the hand-off views, every group of
+# signoff in both modes and at every corner that the limits name (the
+# committed views against the built ones among them), and beside it the project's own
 # checks on the final database with its extracted parasitics (their output
 # follows signoff's, from build/checks/checks.log). Both parts always run,
 # and the target fails if either failed. RECORD=1 also writes the run's
 # figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/full
 
-signoff: final
+signoff: handoff
 	@status=0; mkdir -p build/checks; \
 	$(MAKE) --no-print-directory -k checks CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef > build/checks/checks.log 2>&1 & \
 	checks_pid=$$!; \

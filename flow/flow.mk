@@ -230,7 +230,8 @@ power-sources: floorplan
 # hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF (functional
 # mode, one session per corner), netlist, SPEF, the constraints of both
 # modes as the timer holds them (with their commented sources in source/),
-# and the skew schedule
+# and the skew schedule: its intent with reasons, and the offsets achieved
+# at each corner
 HANDOFF_DIR = build/handoff
 HANDOFF_VIEW_RUN = FLOW_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) NUM_CORES=$(NUM_CORES) \
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
@@ -241,6 +242,6 @@ handoff: final
 	  HANDOFF_VIEW=$$view $(HANDOFF_VIEW_RUN) -log $(HANDOFF_DIR)/$$view.log flow/handoff.tcl || exit 1; \
 	done
 	cp $(FINAL_GDS) $(FINAL_DB:.odb=.v) $(FINAL_DB:.odb=.spef) $(HANDOFF_DIR)/
-	cp doc/skew_schedule.rst flow/skew_schedule.csv $(HANDOFF_DIR)/
+	cp flow/skew_schedule.csv $(HANDOFF_DIR)/skew_schedule_intent.csv
 	mkdir -p $(HANDOFF_DIR)/source && cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/source/
 	ls -l $(HANDOFF_DIR)

@@ -114,7 +114,7 @@ def read_lef(path):
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             text = " ".join(line.split())
-            if not text:
+            if not text or text.startswith("#"):
                 continue
             key = text.split()[0]
             match = re.fullmatch(LEF_LINES[key], text) if key in LEF_LINES else None

@@ -13,10 +13,10 @@ OPENROAD_PYTHON ?= openroad -python -no_init
   check-clock-rule check-clock-rule-bad check-hold check-hold-bad check-vt check-vt-bad check-scan check-scan-bad check-scan-unscanned-bad \
   check-shift check-shift-bad check-views check-views-bad
 
-checks: check-xstate check-clock check-clock-rule check-hold check-vt check-scan check-shift
+checks: check-xstate check-clock check-clock-rule check-hold check-vt check-scan check-shift check-views
 
 checks-bad: check-xstate-bad check-clock-bad check-clock-rule-bad check-hold-bad check-vt-bad check-scan-bad check-scan-unscanned-bad \
-  check-shift-bad
+  check-shift-bad check-views-bad
 
 # $(call expect_failure,NAME,TEXT,COMMAND): COMMAND must fail and print TEXT,
 # so a bad input is rejected for its own fault and not for a broken setup.

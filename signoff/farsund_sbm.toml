@@ -146,3 +146,22 @@ reason = "each tracker counts the ARLEN + 1 beats of its own burst, so the last 
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]"]
 reason = "no register has a writable bit in [19:16]: BASE_LOW keeps [31:20], and CONTROL, BASE_HIGH and HORIZON use [15:0] at most"
+
+# Hand-off views: the committed copies under handoff/ must equal the ones
+# that 'make handoff' writes from the final database (make signoff builds
+# them first).
+[[rebuilt]]
+committed = "handoff/farsund_sbm.lef"
+built = "build/handoff/farsund_sbm.lef"
+
+[[rebuilt]]
+committed = "handoff/farsund_sbm_*.lib"
+built = "build/handoff/farsund_sbm_*.lib"
+
+[[rebuilt]]
+committed = "handoff/farsund_sbm_*.sdc"
+built = "build/handoff/farsund_sbm_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/farsund_sbm_schedule_*.csv"
+built = "build/handoff/farsund_sbm_schedule_*.csv"
