@@ -4,12 +4,12 @@ Farsund-SBM own checks
 
 The ``signoff`` command judges function, timing, layout and the physical
 decks. A few targets of the block are outside what it measures, so we keep
-six short scripts of our own in ``scripts/``. Each writes its work to
+eight short scripts of our own in ``scripts/``. Each writes its work to
 ``build/checks/``, ends with a line ``NAME: PASS`` or ``NAME: FAIL: reason``
 and exits with a non-zero status on any failure. A missing tool, file or
 report line, a crash or a time-out is a failure, never a pass.
 
-The make rules are in ``scripts/checks.mk``. ``make checks`` runs all six on
+The make rules are in ``scripts/checks.mk``. ``make checks`` runs all eight on
 the final database (``CHECK_DB``, by default
 ``build/flow/results/6_final.odb``), and ``make checks-bad`` runs each one on
 its bad input under ``tests/cases/`` and passes only when the check fails
@@ -48,6 +48,17 @@ there for the expected reason.
      - every D pin under the shift-mode hold exception belongs to a scan
        flop that loads SI, never D, in shift mode
      - ``shift_enable_free.tcl``, ``shift_next_state_d.tcl``
+   * - ``check-clock-rule``
+     - ``scripts/clock_rule.py``
+     - every clock net above the leaves keeps the double-width,
+       double-spacing rule over most of its routed length
+     - ``clock_rule_lost.def``
+   * - ``check-views``
+     - ``scripts/check_views.py``
+     - the hand-off views hold every port, keep the pin file's sides, layers
+       and order and the die's size, give clk_core the routed tree's mean
+       arrival within 10 ps at each corner, and fit the port budgets at SS
+     - three faults written by ``view_faults.py``
 
 Four-state reset check
 ======================
@@ -257,3 +268,33 @@ inputs that ``CHECK_EDIT`` sources after the constraints:
 ``scan_en``, so SE is no longer constant, and
 ``tests/cases/shift_next_state_d.tcl`` gives the scan flop a next state that
 keeps following D.
+
+Clock rule
+==========
+
+The clock stage gives every clock net above the leaves the non-default rule
+``clock_double`` (double width and double spacing). Global route demotes the
+rule on congested nets with GRT-0273, but the database keeps it and detailed
+routing then follows it, so the check reads the routed wires of the final
+DEF rather than the global-route log. A net counts when it is a clock net
+that feeds the input of a buffer. It fails when the net has no rule, or when
+more than half of a net longer than 2 um is drawn tapered (at the default
+width), since the router tapers only at pin access.
+
+Run ``make check-clock-rule`` (``CHECK_DEF`` chooses the DEF). The bad input
+``tests/cases/clock_rule_lost.def`` holds a clock net that feeds a buffer
+without the rule; ``make check-clock-rule-bad`` expects ``LOST
+dropped_rule``.
+
+Hand-off views
+==============
+
+``scripts/check_views.py`` reads the views that ``make handoff`` writes to
+``build/handoff/``, the final netlist, database and SPEF, ``flow/pins.tcl``
+and the sign-off configuration. It is described with the views in the
+integration notes (section View check). ``make check-views-bad`` writes three
+copies of the views with one fault each (a port left out of the TT Liberty,
+two LEF pins of one layer traded, 30 ps more clk_core latency at SS) and
+expects each copy to fail for its own fault. ``make signoff`` builds the
+views before the checks, so ``check-views`` is one of them.
+

@@ -9,7 +9,47 @@ it. The ports themselves are specified in the interface specification.
 Status
 ======
 
-Farsund-SBM is not signed off yet.
+Farsund-SBM is not signed off. The views of this release are built from the
+final database of the seventh full pass; the release notes (document Release
+1.0) name the commit whose clean sign-off run made every figure here, and
+the section Open items below lists what is still open.
+
+Placement and orientation
+=========================
+
+The chip holds two instances, one per network port, each beside the fabric
+tile of its port. The fabric's four wide buses meet the block's north edge,
+each bus LSB first from west to east (section Pins and clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Orientation
+     - Bus pins
+     - Use
+   * - R0
+     - north, LSB first from west to east
+     - the block as drawn; it matches a fabric tile to its north
+   * - MX
+     - south, LSB first from west to east
+     - mirrored about the x axis; it matches a fabric tile to its south
+       with the same west-to-east order
+   * - MY
+     - north, LSB first from east to west
+     - reverses the bus order; it suits only a fabric tile that is itself
+       mirrored about the y axis
+   * - R180
+     - south, LSB first from east to west
+     - reverses the bus order; as MY, only against a mirrored fabric tile
+
+So the two instances are placed R0 and R0 side by side, or R0 and MX facing
+each other across a shared fabric channel. The block is 698 rows of 0.27 um
+high, an even number, so both rails keep their place at the top and bottom
+edges in MX. Either orientation keeps the M9 straps vertical at their 7.2 um
+pitch (section Power), which the chip's grid must meet. A mirrored copy is
+placed on the routing tracks with ``place_macro``, which snaps it to the
+grid.
 
 Pins and clocks
 ===============
@@ -133,14 +173,33 @@ after pressure has gone.
 Power
 =====
 
-The supply nets are VDD and VSS. The block's grid ends in straps on M8 and
-M9, and the chip connects to it on M9.
-The static IR limit of 2% is the block's own share, counted from its M9
-feed points. Our analysis feeds each net at bump footprints on a 50 um pitch
-over the block, so the chip must feed it at that density or better, and the
-drop above M9 must be budgeted at chip level on top of the block's 2%. The
-macros account for 38 mW at full access. The logic power will come from the
-workload run on the final netlist.
+The supply nets are VDD and VSS, at 0.7 V. The block's grid ends in straps
+on M8 and M9, and the chip connects to it on M9:
+
+- M9: vertical straps 2 um wide, 52 of each net, at a 7.2 um pitch for each
+  net with VDD and VSS 3.6 um apart. They are the VDD and VSS pins of the LEF
+  abstract.
+- M8: horizontal straps 2 um wide at the same pitch. The abstract gives them
+  as obstructions of their own size.
+- Below M8 the grid reaches the M1 and M2 rails through via stacks, with a
+  strap pair of its own at every rail end that lies more than 2.5 um beyond
+  its last strap, and the macros through a macro grid on their M4 pins
+  (specification, section Power grid).
+
+The static IR limit of 2% is the block's own share, counted from its M9 feed
+points. The analysis feeds the block from a bump array of 50 um pitch, 8 by 4
+sites with VDD and VSS in a checkerboard, each bump a 16 um pad on M9 that
+feeds every strap of its rail that it crosses (``signoff/power_sources.toml``,
+written by ``make power-sources``). The chip must feed each rail at that
+density or better, and the drop above M9 must be budgeted at chip level on
+top of the block's share. Measured on the final database by the sign-off
+run of the seventh full pass: 1.66% on VDD (11.6 mV, at the regfile
+``u_spill.u_admission.g_bank[0]``, 5.26 um, 75.6 um) and 1.52% on VSS
+(10.6 mV, at ``g_bank[1]``, 5.26 um, 112.8 um). The same run gives 103.1 mW at TT on
+the bench's workload run (``test=workload``, seed 1), 70.7 mW of it in the
+macros as the sign-off command counts them. The specification's
+full-access figures for the macros, 38 mW in all, are set in the sign-off
+limits (``power.macro_mw``).
 
 Scan
 ====
@@ -149,9 +208,69 @@ There are 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 0
 holds the flops of the clk_cfg tree and chains 1 to 15 those of clk_core. In
 shift, ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` drives both trees
 through the root muxes. ``scan_mode`` also keeps the reset inputs from
-clearing the reset synchronizers. In functional mode both must be 0. The
-chains are stitched after placement, so their lengths are known only from the
-placed design.
+clearing the reset synchronizers. In functional mode both must be 0.
+
+The chains are stitched after placement and laid again by clock leaf after
+the tree (``build/flow/reports/scan_chains_leaf.txt``). In the final
+database of the seventh full pass chain 0 holds 117 flops, chains 1 to 14
+hold 2,262 each and chain 15 holds 2,261: 34,047 scan flops. Four flops are
+not scanned, the first stages of the reset synchronizers. The ASAP7 scan flop
+has only an inverted output, so each chain inverts at every flop; ``make
+check-scan`` shifts a pattern through every chain of the final netlist.
+
+The shift budget is 100 MHz on ``scan_clk`` (10 ns), with 3 ns outside the
+block on each ``scan_in`` and ``scan_out`` port from the tester's edge. The
+sign-off run of the seventh full pass meets shift setup by 6.49 ns at SS
+and shift hold by 3.0 ps at FF. One load of the longest chain takes 2,262
+cycles, 22.6 us at 100 MHz.
+
+Register map
+============
+
+The register port and its map are specified in the interface specification,
+section Registers. ``cfg_addr`` is a word address, and the registers are in
+clk_core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Addr
+     - Name
+     - Access
+     - Use
+   * - 0x00
+     - ID
+     - RO
+     - 0x5B50_0108: version 1, TRACKERS 8
+   * - 0x01
+     - CONTROL
+     - RW
+     - spill_enable, reset 0
+   * - 0x02, 0x03
+     - BASE_LOW, BASE_HIGH
+     - RW
+     - the 1 MB spill region's base, BASE[39:20]; written only while
+       STATUS.idle is 1
+   * - 0x04
+     - HORIZON
+     - RW
+     - close horizon, reset 0x1020 (70.4 us)
+   * - 0x05
+     - STATUS
+     - RO
+     - idle, ready (clear pass done), slots in use
+   * - 0x06
+     - TIME
+     - RO
+     - the block's time in units of 16 cycles
+   * - 0x08 to 0x0B
+     - STRAY_B, STRAY_R, RESP_ERROR, TAG_ERROR
+     - RC
+     - saturating counters; any write clears
+
+Spill starts only after software has written BASE and set
+CONTROL.spill_enable.
 
 Hand-off views
 ==============
@@ -178,7 +297,24 @@ goes with them.
   through a helper of the sign-off tool; the written files carry the
   resolved reference pins instead, and need no helper. The commented sources
   are in ``source/``;
-- ``skew_schedule.rst`` and ``skew_schedule.csv``.
+- ``farsund_sbm_schedule_SS.csv``, ``_TT.csv`` and ``_FF.csv``, the skew
+  schedule at each corner: every scheduled macro clock pin with its intent
+  and the offset achieved, counted from the mean arrival at the register
+  clock pins, and the hold-buffer area. ``skew_schedule_intent.csv`` gives
+  each intent with its reason (document Skew schedule).
+
+The LEF abstract blocks M1 to M7 over the core and gives the power grid as
+drawn: the M9 straps are the VDD and VSS pins, and the M8 straps are
+obstructions of their own size. The threshold implant layers that the
+writer lists are left out.
+
+The small views (LEF, the three Liberty files, both SDC files and the
+three schedule files) are committed under ``handoff/``, each headed by the
+command that generated it. The sign-off configuration holds each committed
+view equal to the one just built (``[[rebuilt]]``), and ``make signoff``
+builds the views before it runs, so a committed view that no longer matches
+the final database fails sign-off. GDS, netlist and SPEF stay in the build
+folder; their sha256 sums are in the release notes.
 
 Left to itself, write_timing_model gives a clock port the earliest and the
 latest sink of its tree as min and max clock tree path. A top that balanced
@@ -288,3 +424,56 @@ on the inner paths that flat sign-off applies. The mean arrival and the latency
 are equal because the views and the check measure the same database in the
 same way. The check guards against views written from another database,
 SPEF or corner.
+
+Known risks
+===========
+
+The specification names one risk for integration and timing: every tag
+lookup, queue-state update and buffer read starts at a macro clock pin,
+while the 512-bit pipelines that feed them are pinned to the north edge,
+away from the macros. The answers are in the plan and were measured on the
+final database:
+
+- Floorplan: each macro group sits under the pins it serves with its pins
+  facing the logic (landing under the AXI pins against the east edge,
+  staging and tags in the middle of the south edge, the queue-state
+  regfiles on the west edge under the segment in pins); specification,
+  section Macro placement.
+- Pipeline: every wide port has one register slice in the pin band, so
+  the long wires from the north edge to the macros start and end at
+  registers (specification, section Units and pipeline).
+- Skew schedule: the macro clock pins whose read data travels far are
+  clocked early, landing, staging and the regfile read port by 100 ps and
+  the tags by 60 ps (document Skew schedule). At SS after routing, 9 of the
+  12 pins are within 20 ps of intent and three land 23 to 30 ps early
+  (``farsund_sbm_schedule_SS.csv``).
+- Hold: scheduling macro pins early pushes hold at FF onto the short port
+  and macro paths. Hold is met at FF (+3.0 ps) with hold buffers at 4.83% of
+  standard-cell area.
+
+At the chip, balance clk_core to the Liberty latency of the corner being
+timed. Flat timing of the chip with both instances is the only place where
+an instance's registers meet the fabric's flops on one tree, and it should
+leave the 4 to 6 ps by which block hold can read worse there than in the
+block alone.
+
+Open items
+==========
+
+These are open at this release (signoff/pending and the release notes give
+each figure and its cause):
+
+- Clock-pin slew at TT: 62.7 ps against 60 ps on 8 of 34,050 register clock
+  pins of one leaf (``clknet_leaf_5_core_clk_regs``). The leaf's 55 um of
+  wire is all on M2 and M3; its far pins see 62.7 ps while its near pins see
+  28 ps.
+- Clock insertion at SS: 468.8 ps against 350 ps. The Liberty latency is the
+  mean register arrival (section Latency at each corner), which the chip's
+  tree must match.
+- Skew among unscheduled endpoints: 88.8 ps at SS against 80 ps; 67.2 ps at
+  FF.
+- Scheduled offsets: three of twelve pins more than 20 ps early at SS.
+
+None of these changes a view's interface. A later release that closes them
+changes the Liberty latencies, the schedule and the GDS, not the LEF pins.
+
