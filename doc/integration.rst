@@ -44,12 +44,12 @@ each bus LSB first from west to east (section Pins and clocks).
      - reverses the bus order; as MY, only against a mirrored fabric tile
 
 So the two instances are placed R0 and R0 side by side, or R0 and MX facing
-each other across a shared fabric channel. The block is 698 rows of 0.27 um
-high, an even number, so both rails keep their place at the top and bottom
-edges in MX. Either orientation keeps the M9 straps vertical at their 7.2 um
-pitch (section Power), which the chip's grid must meet. A mirrored copy is
-placed on the routing tracks with ``place_macro``, which snaps it to the
-grid.
+each other across a shared fabric channel. The block carries its own rows
+(690 rows of 0.27 um in the core, from 1.08 to 187.38 um) and its own grid,
+so any orientation is legal for the block itself: only the bus order decides.
+R0 and MX keep the M9 straps at the same x positions (section Power), which
+the chip's bumps or grid must meet. A mirrored copy is placed on the routing
+tracks with ``place_macro``, which snaps it to the grid.
 
 Pins and clocks
 ===============
@@ -348,36 +348,56 @@ miss. It checks that:
 out of the TT view, two LEF pins of one layer traded, 30 ps more clk_core
 latency at SS) and passes only when each copy fails for its own fault.
 
-On the sixth full pass's final database the check passes. The latencies
-were measured at 33,931 register clock pins.
+On the final database of the seventh full pass (the views of release 1.0)
+the check passes (``make check-views``, 5 min 53 s). The latencies were
+measured at 33,931 register clock pins.
+
+Latency at each corner
+----------------------
+
+The chip balances clk_core to these latencies: the mean arrival at the
+block's register clock pins after the clk_core pin, taken midway between
+the early and late arrival, which both clock tree path arcs of each Liberty
+view carry.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean arrival (ps)
+     - Mean register arrival (ps)
      - Liberty latency (ps)
-     - write_timing_model, min and max (ps)
+     - Mean used by the skew schedule (ps)
    * - SS
-     - 356.3
-     - 356.3
-     - 233.0 and 406.5
+     - 357.8
+     - 357.8
+     - 386.8
    * - TT
-     - 274.2
-     - 274.2
-     - 185.8 and 314.5
+     - 278.2
+     - 278.2
+     - 300.2
    * - FF
-     - 227.0
-     - 227.0
-     - 158.8 and 260.5
+     - 233.6
+     - 233.6
+     - 251.6
 
-The worst port of each group at SS:
+The schedule counts its offsets from the mean late arrival of every
+clk_core clock pin, as the flow's schedule stage does. The late arrival
+carries the constraints' late derates, and the midpoint that the Liberty
+latency takes does not, so the schedule's mean lies 22 to 29 ps above the
+latency. The offsets in the
+schedule files are differences between arrivals of the same kind, so they
+do not depend on that choice.
+
+Port budgets at SS
+------------------
+
+The worst port of each group, from the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget (ps)
+     - Budget outside (ps)
      - Inside (ps)
      - Worst port
      - From the mean (ps)
@@ -385,39 +405,51 @@ The worst port of each group at SS:
    * - segment inputs
      - 427
      - 607.7
-     - ``seg_out_ready``
-     - 308.9
-     - 298.8
+     - ``seg_in_valid``
+     - 313.5
+     - 294.2
    * - segment outputs
      - 427
      - 607.7
-     - ``seg_out_data[415]``
-     - 215.4
-     - 392.3
+     - ``seg_out_data[311]``
+     - 218.7
+     - 389.0
    * - AXI inputs
      - 533
      - 501.7
      - ``axi_rvalid``
-     - 374.1
-     - 127.6
+     - 387.9
+     - 113.8
    * - AXI outputs
      - 533
      - 501.7
-     - ``axi_wdata[83]``
-     - 321.0
-     - 180.7
+     - ``axi_wdata[128]``
+     - 310.3
+     - 191.4
    * - register port inputs
      - 4,000 on clk_cfg
      - 5,968.0
-     - ``cfg_wdata[6]``
-     - 153.6
-     - 5,814.4
+     - ``cfg_addr[7]``
+     - 151.3
+     - 5,816.7
    * - register port outputs
      - 4,000 on clk_cfg
      - 5,968.0
-     - ``cfg_rdata[4]``
-     - 459.2
-     - 5,508.8
+     - ``cfg_rdata[8]``
+     - 432.7
+     - 5,535.3
+   * - scan inputs 1 to 15
+     - 533
+     - 501.7
+     - ``scan_in[10]``
+     - 303.9
+     - 197.8
+   * - scan outputs 1 to 15
+     - 533
+     - 501.7
+     - ``scan_out[1]``
+     - 352.3
+     - 149.4
 
 Because the models are not derated, these margins leave out the 5% derate
 on the inner paths that flat sign-off applies. The mean arrival and the latency

@@ -114,6 +114,12 @@ database of the seventh full pass with its extracted parasitics
 schedule stage on the routed database had moved nine of the twelve tap
 buffers to their RVT twins. Each range runs over the pins of the row.
 
+The hand-off views carry the same offsets pin by pin at SS, TT and FF
+(``handoff/farsund_sbm_schedule_*.csv``, to 0.1 ps, written by ``make handoff`` from
+the same database and SPEF), each with the hold-buffer area. They count
+from the mean late arrival of every clk_core clock pin, as the schedule
+stage does.
+
 .. list-table::
    :header-rows: 1
 

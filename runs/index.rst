@@ -240,3 +240,15 @@ standard-cell area in um2 without macros.
      - 0 after detailed route
      - see Seventh full pass
      - Seventh full pass
+   * - release 1.0 sign-off (commit 31b32ce)
+     - hand-off views from the seventh pass's final database; whole
+       sign-off run, the run with the release bars beside it, and two more
+       DRC draws (``--seed 2``, ``--seed 3``)
+     - +20.7 (signoff)
+     - 0
+     - +19.2 (SS), +3.0 (FF), signoff; shift +13.1 (SS), +3.0 (FF)
+     - 0
+     - 0 routing violations; DRC passes on three draws of 145 of 722
+       windows (51,343, 50,650 and 51,446 stock markers)
+     - 23,299
+     - document Release 1.0

@@ -29,46 +29,46 @@ rail-end feeds.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; their records in runs/
-give the tool lines. The seventh full pass built the frozen RTL (commit
-3ecbf71) with the flow of commit 9c67202 from the floorplan on, and its
-whole sign-off run (`make signoff RECORD=1 THREADS=12` from a clean
-checkout, about 2 h 20 min of flow and 2 h 7 min of sign-off) ended SIGNOFF
-FAIL: 25 groups pass; ir fails only because its pending row from the sixth
-pass had nothing left to cover (the row is removed); clocks is open. The
-block is not signed off. The later commits add the bench runs scan_hold and
-landing_overdue, the view check and records; they change no flow stage.
+Release 1.0 is commit 31b32ce (document Release 1.0). Its figures come from
+`make signoff RECORD=1 THREADS=7` on a clean checkout of that commit, which
+ended SIGNOFF OPEN: 28 groups pass and clocks is open on the clock-pin slew
+row of signoff/pending. The block is not signed off. That run went from the
+final database of the seventh full pass (RTL of commit 3ecbf71, flow of
+commit 9c67202, whose stage inputs 31b32ce leaves unchanged) to the hand-off
+views, the sign-off command and the project's own checks. The last column
+names the run where a figure comes from elsewhere; "Release 1.0" is that
+run, and its sign-off figures equal the seventh pass's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +20.7 ps at SS, met in both modes at every corner, TNS 0 | Seventh full pass (whole sign-off run) |
-| hold | closed at SS and FF | met: func +19.2 ps SS, +9.4 ps TT, +3.0 ps FF; shift +13.1 ps SS, +9.4 ps TT, +3.0 ps FF | Seventh full pass (whole sign-off run) |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +20.7 ps at SS, met in both modes at every corner, TNS 0 | Release 1.0 |
+| hold | closed at SS and FF | met: func +19.2 ps SS, +9.4 ps TT, +3.0 ps FF; shift +13.1 ps SS, +9.4 ps TT, +3.0 ps FF | Release 1.0 |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
 | outline | 2:1 at 52% starting utilization | 376.92 x 188.46 um die (71,034 um2), 52.07%; 56% after global route | Fifth full pass (the sixth reused its floorplan) |
 | pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
-| clock insertion at SS | 350 ps or less | 468.8 ps with extracted parasitics, not met; four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Seventh full pass |
-| skew, unscheduled endpoints | 80 ps or less | not met at SS: 88.8 ps at SS, 67.2 ps at FF | Seventh full pass |
-| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not met: 62.7 ps on 8 of 34,050 register clock pins, at u_regs.spill_base[7] (sixth pass 62.2 ps on 8 pins of a landing leaf) | Seventh full pass (whole sign-off run) |
-| scheduled offsets | within +/-110 ps, achieved within 20 ps | 9 of 12 within 20 ps at SS after the routed schedule stage; three pins land 23.2 to 29.8 ps early (document Skew schedule) | Seventh full pass |
-| hold buffers | under 10% of cell area | 4.83% (15,434 buffers, 1,125.14 of 23,298.97 um2) | Seventh full pass |
-| SLVT share | 28% of cells at most | 0.32% (469 of 147,712 cells) | Seventh full pass |
-| slew | 320 ps | met: signoff electrical passes in both modes at every corner | Seventh full pass (whole sign-off run) |
-| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Seventh full pass |
-| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Sixth full pass (`make check-shift`) |
-| detailed route | no violations | 0, no antenna violation; signoff routing passes | Seventh full pass (whole sign-off run) |
-| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Seventh full pass (whole sign-off run) |
-| DRC | no class beyond a stock block's | passes; 51,343 markers in 16 stock classes | Seventh full pass (whole sign-off run) |
-| static IR drop | 2% per rail | met: 1.66% on VDD (11.6 mV), 1.52% on VSS (10.6 mV), worst at the west-edge regfiles; the row ends west of the tag macro are fed by their own straps | Seventh full pass (whole sign-off run) |
-| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Sixth full pass (whole sign-off run) |
+| clock insertion at SS | 350 ps or less | 468.8 ps with extracted parasitics, not met; four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Release 1.0 |
+| skew, unscheduled endpoints | 80 ps or less | not met at SS: 88.8 ps at SS, 67.2 ps at FF | Release 1.0 |
+| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not met: 62.7 ps on 8 of 34,050 register clock pins, all on one leaf wired on M2 and M3 only, at u_regs.spill_base[7] (sixth pass 62.2 ps on 8 pins of a landing leaf) | Release 1.0 |
+| scheduled offsets | within +/-110 ps, achieved within 20 ps | 9 of 12 within 20 ps at SS after the routed schedule stage; three pins land 23.2 to 29.8 ps early (document Skew schedule) | Release 1.0 |
+| hold buffers | under 10% of cell area | 4.83% (15,434 buffers, 1,125.14 of 23,298.97 um2) | Release 1.0 |
+| SLVT share | 28% of cells at most | 0.32% (469 of 147,712 cells) | Release 1.0 |
+| slew | 320 ps | met: signoff electrical passes in both modes at every corner | Release 1.0 |
+| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Release 1.0 |
+| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Release 1.0 (`make check-shift`) |
+| detailed route | no violations | 0, no antenna violation; signoff routing passes | Release 1.0 |
+| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Release 1.0 |
+| DRC | no class beyond a stock block's | passes on three draws of 145 of 722 windows: 51,343, 50,650 and 51,446 markers in 16 to 18 stock classes (default draw, `--seed 2`, `--seed 3`) | Release 1.0 |
+| static IR drop | 2% per rail | met: 1.66% on VDD (11.6 mV), 1.52% on VSS (10.6 mV), worst at the west-edge regfiles; the row ends west of the tag macro are fed by their own straps | Release 1.0 |
+| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Release 1.0 |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
 | admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 with the bench runs scan_hold and landing_overdue (`signoff run --only mutants` on commit 586d601, survivor 21); the seventh pass's sign-off run, on the earlier bench, had 27 of 30 | mutants run, seventh full pass |
-| coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Sixth full pass (whole sign-off run) |
-| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Seventh full pass (whole sign-off run) |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 with the bench runs scan_hold and landing_overdue (survivor 21, argued in the document Verification) | Release 1.0 |
+| coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Release 1.0 |
+| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Release 1.0 |
 | size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 120,662 synthesized cells; 144,336 standard cells in the final database | Sixth full pass |
 
 ## RTL freeze
@@ -97,26 +97,31 @@ report, a review or a failing test.
 
 Every unit is written at full size, and the bench passes its twelve runs.
 The flow has run seven times from synthesis to the GDS (records First to
-Seventh full pass), and the third, fifth, sixth and seventh passes have had
-whole sign-off runs. The seventh (flow of commit 9c67202, RTL of commit
-3ecbf71) ended SIGNOFF FAIL with 25 groups passing, among them slack,
-electrical, bench, coverage, mutants, equivalence, gate-level simulation,
-the constraint audits, routing, DRC and LVS. ir failed only on its stale
-pending row: the static drop is now 1.66% on VDD and 1.52% on VSS, within
-2%, because every rail end more than 2.5 um beyond its last strap gets a
-strap pair of its own. The block is not signed off. What is left is open:
+Seventh full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
+hands off the seventh pass's final database with its views, and its whole
+sign-off run ended SIGNOFF OPEN: 28 groups pass, among them slack, hold,
+electrical, ir, bench, coverage, mutants, equivalence, gate-level
+simulation, the constraint audits, rebuilt (the committed views), routing,
+DRC and LVS. The block is not signed off. What is open:
 
-- clock-pin slew at TT, 62.7 ps on 8 register clock pins of one leaf;
+- clock-pin slew at TT, 62.7 ps on 8 register clock pins of one leaf, whose
+  wire is all on M2 and M3 (the pending row of the clocks group);
 - clock insertion, 468.8 ps against 350 ps, with the skew among
   unscheduled sinks at 88.8 ps at SS (limit 80) and three scheduled pins
-  23 to 30 ps early after the routed schedule stage.
+  23 to 30 ps early after the routed schedule stage (the project's clock
+  report, pending row clock_insertion).
 
-signoff/pending lists every open item with its figure.
+signoff/pending lists every open item with its figure, what limits it and
+the attempts made. The run with the release bars, in which an open item
+fails, ends as the release notes give it.
 
 The clock tree misses its insertion target because the tree builder delays
 the ungated registers to match the clock gates' deeper subtrees, and
 because the far corner lies 376 um from the root at the middle of the north
-edge. A designed H-tree trunk with the gates copied to their leaf clusters
+edge. On the worst sink the late arrival at SS includes 118.8 ps in four
+delay buffers that the tree builder put between the root mux and the
+register tree, and 41.3 ps in a clock gate (document Release 1.0, section
+Open). A designed H-tree trunk with the gates copied to their leaf clusters
 and SLVT clock cells reached 312.9 ps at the tree stage by estimate, but
 its macro offsets and hold after clock repair are not yet closed, so it is
 kept on the branch clock-trunk and not in the flow (record Clock trunk
@@ -144,6 +149,7 @@ from the synthesized area, not from the first estimate.
 | doc/ | specification, interface, integration notes, design review, models and checks |
 | runs/ | run table, run records and layout pictures |
 | tests/ | inputs of the project's own checks (cases/) |
+| handoff/ | the committed hand-off views of the release: LEF, Liberty at SS, TT and FF, SDC of both modes, skew schedule at each corner |
 
 ## Tools
 
@@ -164,12 +170,12 @@ rumur (Debian package `rumur`).
 | `make grt`, `make route`, `make final` | global route and repair (functional view, then the shift view), detailed route, then (after `make eco`) fill, parasitics and GDS (`6_final.odb`, `6_final.gds`) |
 | `make schedule` | the skew schedule on the extracted routed database: each scheduled macro clock pin more than 10 ps from intent at SS gets the threshold twin of its tap buffer that brings it nearest (no wire changes; `5_2_schedule.odb`, figures in `build/flow/reports/5_2_schedule.txt`); `SCHEDULE_RESIZE=1` also tries other buffer sizes and routes their nets again, which the flow leaves off (document Skew schedule) |
 | `make eco` | the timing ECO on the extracted routed database: cells on failing paths move to their threshold twins (RVT for hold, SLVT for setup and for the drivers of nets over 300 ps of slew), which the kit draws alike, so nothing is routed again (`5_3_eco.odb`, figures in `build/flow/reports/5_3_eco.txt`); the final stage reads its database |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF (one session per corner), netlist, SPEF, the SDC of both modes and the skew schedule |
-| `make signoff` | the flow to GDS, then `signoff run signoff/farsund_sbm.toml` with every check in both modes, then `make checks` on the final database with its parasitics; fails if either part fails |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF (one session per corner), netlist, SPEF, the SDC of both modes and the skew schedule with achieved offsets at each corner; the small ones are committed in handoff/ and sign-off holds them equal to the built ones |
+| `make signoff` | the flow to GDS and the hand-off views, then `signoff run signoff/farsund_sbm.toml` with every check in both modes, beside `make checks` on the final database with its parasitics; fails if either part fails |
 | `make signoff RECORD=1` | the same, and the sign-off run writes its figures to runs/signoff.csv |
 | `make power-sources` | writes signoff/power_sources.toml, the bump-array feed points, from the floorplan |
 | `make model` | the two Murphi models (outside CI) |
-| `make checks` | the project's own checks on the final database (reset X-state, clock report, clock rule on the routed trunk nets, hold-buffer and threshold shares, scan shift, shift exception); `make checks-bad` shows each failing on its bad input |
+| `make checks` | the project's own checks on the final database (reset X-state, clock report, clock rule on the routed trunk nets, hold-buffer and threshold shares, scan shift, shift exception, hand-off views); `make checks-bad` shows each failing on its bad input |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
 content of its inputs changes.
