@@ -29,6 +29,13 @@ for {set round 0} {$round < 3 && [split_long_leaves 30]} {incr round} {
   clear_row_ends
   detailed_placement
 }
+# Compact leaves whose wire would be too resistive on M2 and M3 are split
+# too (flow/restitch.tcl, split_resistive_leaves): the seventh full pass
+# missed clock-pin slew at TT on one such leaf.
+for {set round 0} {$round < 3 && [split_resistive_leaves 36]} {incr round} {
+  clear_row_ends
+  detailed_placement
+}
 balance_leaves $root
 balance_gated_leaves
 clear_row_ends

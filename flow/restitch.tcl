@@ -1,18 +1,11 @@
 # Steps on the built tree: late and early leaves, scan chains by clock leaf,
 # and unique net names.
 
-# Long leaves
-#
-# Leaves behind clock gates with sparse registers span up to 110 um, and at
-# TT their far clock pins reached 100 ps of slew with placement parasitics
-# (258 pins over the limit of 60 ps after routing in the third full pass).
-# A leaf wider than the limit is split across its longer side, and its far
-# half gets a copy of the leaf buffer on the same input net, until no leaf
-# is wider (three rounds at most). The leaf balance that follows corrects
-# the earlier arrival of the halves.
-proc split_long_leaves {limit} {
+# Register clock leaves: each leaf buffer whose net drives only register
+# clock pins (and the tree's dummy loads), with its sinks as {iterm x y} and
+# the width and height of their box in database units.
+proc register_leaves {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -40,41 +33,109 @@ proc split_long_leaves {limit} {
     }
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    lappend leaves [list $inst $sinks [expr {[lindex $xs end] - [lindex $xs 0]}] \
+      [expr {[lindex $ys end] - [lindex $ys 0]}]]
+  }
+  return $leaves
+}
+
+# Splits a leaf across its longer side: the far half of its sinks moves to
+# a copy of the leaf buffer on the same input net, and each buffer goes to
+# the centre of its half.
+proc split_leaf {inst sinks axis} {
+  set block [ord::get_db_block]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set name [$inst getName]_far
+  for {set index 2} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
+    set name [$inst getName]_far$index
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [output_iterm $copy] connect $net
+  foreach sink [lrange $sorted $half end] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach {buffer part} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / double([llength $part]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Long leaves
+#
+# Leaves behind clock gates with sparse registers span up to 110 um, and at
+# TT their far clock pins reached 100 ps of slew with placement parasitics
+# (258 pins over the limit of 60 ps after routing in the third full pass).
+# A leaf wider than the limit is split across its longer side, and its far
+# half gets a copy of the leaf buffer on the same input net, until no leaf
+# is wider (three rounds at most). The leaf balance that follows corrects
+# the earlier arrival of the halves.
+proc split_long_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach leaf [register_leaves] {
+    lassign $leaf inst sinks width height
     if {($width + $height) > $limit * $dbu} {
       lappend leaves [list $inst $sinks [expr {$width >= $height ? 1 : 2}]]
     }
   }
-
   foreach leaf $leaves {
-    lassign $leaf inst sinks axis
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set output [[output_iterm $inst] getNet]
-    set name [$inst getName]_far
-    for {set index 2} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
-      set name [$inst getName]_far$index
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [output_iterm $copy] connect $net
-    foreach sink [lrange $sorted $half end] {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    foreach {buffer part} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
-      set x [expr {round([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
-      set y [expr {round([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / double([llength $part]))}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
+    split_leaf {*}$leaf
   }
   global_connect
   utl::info FLW 95 "[llength $leaves] register clock leaves wider than $limit um split in two"
+  return [llength $leaves]
+}
+
+# Leaves with resistive wire
+#
+# The width bound does not see a compact leaf whose wire winds. In the
+# seventh full pass the only clock-pin slew miss at TT (62.7 ps against
+# 60 ps on 8 pins) was on clknet_leaf_5_core_clk_regs: 40 flops and a
+# dummy load in a box of 16.2 x 10.0 um, under the width bound, whose
+# 55.4 um of routed wire ran all on M2 and M3, near the west-edge regfiles.
+# At this stage the placement estimate gave that leaf 55.9 um of spanning
+# tree and 40.5 ps of slew at its far pins at SS with the leaf's wire taken
+# at M2's resistance and capacitance (the worst layer it can land on), and
+# 35 other leaves as much or more. Routed like that one, a leaf would reach
+# about 1.55 times that estimate at TT. A leaf is therefore split
+# when its far pins would exceed 36 ps at SS with M2 wire, which is about
+# 56 ps at TT routed on M2 and M3 alone, until none is (three rounds at
+# most). The normal wire model is put back afterwards.
+proc split_resistive_leaves {limit} {
+  set_wire_rc -signal -layer M2
+  estimate_parasitics -placement
+  set leaves {}
+  set worst_split 0.0
+  foreach leaf [register_leaves] {
+    lassign $leaf inst sinks width height
+    set worst 0.0
+    foreach sink $sinks {
+      set slew [get_property [get_pins [[[lindex $sink 0] getInst] getName]/CLK] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit} {
+      lappend leaves [list $inst $sinks [expr {$width >= $height ? 1 : 2}]]
+      set worst_split [expr {max($worst_split, $worst)}]
+    }
+  }
+  apply_stage_settings
+  foreach leaf $leaves {
+    split_leaf {*}$leaf
+  }
+  global_connect
+  utl::info FLW 98 [format "%d register clock leaves over %.1f ps of clock-pin slew at SS with M2 wire split in two (worst %.1f ps)" \
+    [llength $leaves] $limit $worst_split]
   return [llength $leaves]
 }
 
