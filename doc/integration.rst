@@ -9,10 +9,11 @@ it. The ports themselves are specified in the interface specification.
 Status
 ======
 
-Farsund-SBM is not signed off. The views of this release are built from the
-final database of the seventh full pass; the release notes (document Release
-1.0) name the commit whose clean sign-off run made every figure here, and
-the section Open items below lists what is still open.
+Farsund-SBM is not signed off. The views in handoff/ are built from the
+final database of the eighth full pass (commit 47b4833); the record Eighth
+full pass gives the clean sign-off run that made every figure here, unless
+a line names release 1.0, whose views came from the seventh pass (document
+Release 1.0). The section Open items below lists what is still open.
 
 Placement and orientation
 =========================
@@ -193,9 +194,9 @@ feeds every strap of its rail that it crosses (``signoff/power_sources.toml``,
 written by ``make power-sources``). The chip must feed each rail at that
 density or better, and the drop above M9 must be budgeted at chip level on
 top of the block's share. Measured on the final database by the sign-off
-run of the seventh full pass: 1.66% on VDD (11.6 mV, at the regfile
+run of the eighth full pass: 1.66% on VDD (11.6 mV, at the regfile
 ``u_spill.u_admission.g_bank[0]``, 5.26 um, 75.6 um) and 1.52% on VSS
-(10.6 mV, at ``g_bank[1]``, 5.26 um, 112.8 um). The same run gives 103.1 mW at TT on
+(10.7 mV, at ``g_bank[1]``, 5.26 um, 112.8 um). The same run gives 104.0 mW at TT on
 the bench's workload run (``test=workload``, seed 1), 70.7 mW of it in the
 macros as the sign-off command counts them. The specification's
 full-access figures for the macros, 38 mW in all, are set in the sign-off
@@ -212,16 +213,16 @@ clearing the reset synchronizers. In functional mode both must be 0.
 
 The chains are stitched after placement and laid again by clock leaf after
 the tree (``build/flow/reports/scan_chains_leaf.txt``). In the final
-database of the seventh full pass chain 0 holds 117 flops, chains 1 to 14
-hold 2,262 each and chain 15 holds 2,261: 34,047 scan flops. Four flops are
+database of the eighth full pass chain 0 holds 117 flops, chains 1 to 14
+hold 2,262 each and chain 15 holds 2,261: 34,046 scan flops. Four flops are
 not scanned, the first stages of the reset synchronizers. The ASAP7 scan flop
 has only an inverted output, so each chain inverts at every flop; ``make
 check-scan`` shifts a pattern through every chain of the final netlist.
 
 The shift budget is 100 MHz on ``scan_clk`` (10 ns), with 3 ns outside the
 block on each ``scan_in`` and ``scan_out`` port from the tester's edge. The
-sign-off run of the seventh full pass meets shift setup by 6.49 ns at SS
-and shift hold by 3.0 ps at FF. One load of the longest chain takes 2,262
+sign-off run of the eighth full pass meets shift setup by 6.47 ns at SS
+and shift hold by 3.1 ps at FF. One load of the longest chain takes 2,262
 cycles, 22.6 us at 100 MHz.
 
 Register map
@@ -348,9 +349,12 @@ miss. It checks that:
 out of the TT view, two LEF pins of one layer traded, 30 ps more clk_core
 latency at SS) and passes only when each copy fails for its own fault.
 
-On the final database of the seventh full pass (the views of release 1.0)
-the check passes (``make check-views``, 5 min 53 s). The latencies were
-measured at 33,931 register clock pins.
+On the final database of the eighth full pass (the views committed in
+handoff/ since commit 47b4833) the check passes, run by ``make signoff
+RECORD=1 THREADS=12`` beside the sign-off command (record Eighth full
+pass). The latencies were measured at 33,931 register clock pins. Release
+1.0 carried the seventh pass's views, with 357.8, 278.2 and 233.6 ps of
+latency at SS, TT and FF (document Release 1.0).
 
 Latency at each corner
 ----------------------
@@ -368,22 +372,22 @@ view carry.
      - Liberty latency (ps)
      - Mean used by the skew schedule (ps)
    * - SS
-     - 357.8
-     - 357.8
-     - 386.8
+     - 370.0
+     - 370.0
+     - 400.3
    * - TT
-     - 278.2
-     - 278.2
-     - 300.2
+     - 286.5
+     - 286.5
+     - 309.4
    * - FF
-     - 233.6
-     - 233.6
-     - 251.6
+     - 238.5
+     - 238.5
+     - 256.6
 
 The schedule counts its offsets from the mean late arrival of every
 clk_core clock pin, as the flow's schedule stage does. The late arrival
 carries the constraints' late derates, and the midpoint that the Liberty
-latency takes does not, so the schedule's mean lies 22 to 29 ps above the
+latency takes does not, so the schedule's mean lies 18 to 30 ps above the
 latency. The offsets in the
 schedule files are differences between arrivals of the same kind, so they
 do not depend on that choice.
@@ -405,51 +409,51 @@ The worst port of each group, from the same run:
    * - segment inputs
      - 427
      - 607.7
-     - ``seg_in_valid``
-     - 313.5
-     - 294.2
+     - ``seg_out_ready``
+     - 334.9
+     - 272.8
    * - segment outputs
      - 427
      - 607.7
-     - ``seg_out_data[311]``
-     - 218.7
-     - 389.0
+     - ``seg_out_data[323]``
+     - 207.1
+     - 400.6
    * - AXI inputs
      - 533
      - 501.7
      - ``axi_rvalid``
-     - 387.9
-     - 113.8
+     - 369.6
+     - 132.1
    * - AXI outputs
      - 533
      - 501.7
-     - ``axi_wdata[128]``
-     - 310.3
-     - 191.4
+     - ``axi_bready``
+     - 315.9
+     - 185.8
    * - register port inputs
      - 4,000 on clk_cfg
      - 5,968.0
-     - ``cfg_addr[7]``
-     - 151.3
-     - 5,816.7
+     - ``cfg_wdata[6]``
+     - 154.2
+     - 5,813.8
    * - register port outputs
      - 4,000 on clk_cfg
      - 5,968.0
-     - ``cfg_rdata[8]``
-     - 432.7
-     - 5,535.3
+     - ``cfg_rdata[4]``
+     - 462.2
+     - 5,505.8
    * - scan inputs 1 to 15
      - 533
      - 501.7
-     - ``scan_in[10]``
-     - 303.9
-     - 197.8
+     - ``scan_in[7]``
+     - 310.9
+     - 190.8
    * - scan outputs 1 to 15
      - 533
      - 501.7
-     - ``scan_out[1]``
-     - 352.3
-     - 149.4
+     - ``scan_out[10]``
+     - 351.8
+     - 149.9
 
 Because the models are not derated, these margins leave out the 5% derate
 on the inner paths that flat sign-off applies. The mean arrival and the latency
@@ -477,10 +481,10 @@ final database:
 - Skew schedule: the macro clock pins whose read data travels far are
   clocked early, landing, staging and the regfile read port by 100 ps and
   the tags by 60 ps (document Skew schedule). At SS after routing, 9 of the
-  12 pins are within 20 ps of intent and three land 23 to 30 ps early
+  12 pins are within 20 ps of intent and three land 20 to 25 ps early
   (``farsund_sbm_schedule_SS.csv``).
 - Hold: scheduling macro pins early pushes hold at FF onto the short port
-  and macro paths. Hold is met at FF (+3.0 ps) with hold buffers at 4.83% of
+  and macro paths. Hold is met at FF (+3.1 ps) with hold buffers at 4.53% of
   standard-cell area.
 
 At the chip, balance clk_core to the Liberty latency of the corner being
@@ -492,19 +496,24 @@ block alone.
 Open items
 ==========
 
-These are open at this release (signoff/pending and the release notes give
+These are open on the eighth pass (signoff/pending and its record give
 each figure and its cause):
 
-- Clock-pin slew at TT: 62.7 ps against 60 ps on 8 of 34,050 register clock
-  pins of one leaf (``clknet_leaf_5_core_clk_regs``). The leaf's 55 um of
-  wire is all on M2 and M3; its far pins see 62.7 ps while its near pins see
-  28 ps.
-- Clock insertion at SS: 468.8 ps against 350 ps. The Liberty latency is the
+- Clock-pin slew at TT: 71.5 ps against 60 ps on 1 of 34,050 register
+  clock pins (``u_refetch.u_merge.out_data[111]``), a register that the
+  tree builder left on a trunk net, 24 um from its BUFx24 driver. Every
+  other register clock pin is at 54.8 ps or less. Release 1.0 had 62.7 ps
+  on 8 pins of one leaf wired on M2 and M3, which the eighth pass splits.
+- Clock insertion at SS: 486.0 ps against 350 ps. The Liberty latency is the
   mean register arrival (section Latency at each corner), which the chip's
   tree must match.
-- Skew among unscheduled endpoints: 88.8 ps at SS against 80 ps; 67.2 ps at
+- Skew among unscheduled endpoints: 91.0 ps at SS against 80 ps; 65.7 ps at
   FF.
-- Scheduled offsets: three of twelve pins more than 20 ps early at SS.
+- Scheduled offsets: three of twelve pins 20 to 25 ps early at SS.
+- Clock-gate pins: 20 of the 206 clock-gate clock pins see more than 55 ps
+  of slew at TT, up to 90.8 ps (record Eighth full pass). The sign-off
+  command does not judge them; the constraints' slew limit of 320 ps
+  holds (sign-off electrical passes).
 
 None of these changes a view's interface. A later release that closes them
 changes the Liberty latencies, the schedule and the GDS, not the LEF pins.

@@ -109,10 +109,10 @@ Achieved offsets
 Achieved offsets are measured by ``make check-clock``. The limits are 20 ps
 from intent at SS, 350 ps of insertion at SS and 80 ps of skew among
 unscheduled endpoints at SS and FF. The columns below come from the final
-database of the seventh full pass with its extracted parasitics
-(``6_final.odb`` and ``6_final.spef``, record Seventh full pass), after the
-schedule stage on the routed database had moved nine of the twelve tap
-buffers to their RVT twins. Each range runs over the pins of the row.
+database of the eighth full pass with its extracted parasitics
+(``6_final.odb`` and ``6_final.spef``, record Eighth full pass; ``make
+checks`` beside its sign-off run), after the schedule stage on the routed
+database had moved nine of the twelve tap buffers to their RVT twins. Each range runs over the pins of the row.
 
 The hand-off views carry the same offsets pin by pin at SS, TT and FF
 (``handoff/farsund_sbm_schedule_*.csv``, to 0.1 ps, written by ``make handoff`` from
@@ -129,39 +129,45 @@ stage does.
      - FF
    * - regfile read clocks
      - -100
-     - -127.2 to -112.0
-     - -73.8 to -58.4
+     - -125.3 to -110.0
+     - -72.3 to -56.6
    * - regfile write clocks
      - 0
-     - -15.5 to -5.5
-     - -0.7 to +2.4
+     - -8.9 to -5.8
+     - +1.9 to +4.3
    * - staging macro clocks
      - -100
-     - -111.4 to -101.1
-     - -67.0 to -63.7
+     - -107.4 to -104.1
+     - -66.1 to -62.5
    * - landing macro clocks
      - -100
-     - -129.8 to -102.4
-     - -75.9 to -57.1
+     - -120.3 to -92.8
+     - -67.1 to -50.7
    * - tag macro clocks
      - -60
-     - -83.2 to -76.2
-     - -47.0 to -43.2
+     - -82.9 to -72.7
+     - -47.3 to -39.0
 
-Three pins are more than 20 ps from intent at SS: one landing clock
-(-129.8 ps), one regfile read clock (-127.2 ps) and one tag macro clock
-(-83.2 ps against -60). All three are early. Routing had put them 37.7,
-36.6 and 32.0 ps early, and an RVT twin makes a tap only about 8 to 9 ps
-later, so the threshold swap alone cannot bring them in. A smaller tap
+Three pins are more than 20 ps from intent at SS: one regfile read clock
+(-125.3 ps), one tag macro clock (-82.9 ps against -60) and one landing
+clock (-120.3 ps). All three are early. Routing had put them 34.8, 31.8
+and 28.5 ps early, and an RVT twin makes a tap only about 8 to 9 ps later,
+so the threshold swap alone cannot bring them in. In the seventh pass the
+same three pins were 27.2, 23.2 and 29.8 ps off. A smaller tap
 buffer would (a BUFx8 RVT tap made the sixth pass's worst landing pin
 27 ps later by estimate), but it needs the ECO route that the flow leaves
 off.
 
-Insertion at SS is 468.8 ps, and the skew among unscheduled endpoints is
-88.8 ps at SS and 67.2 ps at FF, so both insertion and SS skew are over
-their limits. The mean of the unscheduled endpoints is 419.2 ps at SS. The
-latest pin is a segment-out skid register
-(``u_seg_out.skid_data[34]``). The seventh pass is the first routed build of
+Insertion at SS is 486.0 ps, and the skew among unscheduled endpoints is
+91.0 ps at SS and 65.7 ps at FF, so both insertion and SS skew are over
+their limits. The mean of the unscheduled endpoints is 435.0 ps at SS. The
+latest pin is a register of the refetch window
+(``u_schedule.u_window.g_entry[0].slot[3]``). The eighth pass split 208
+compact leaves against clock-pin slew (record Eighth full pass); the
+halves arrive earlier, the leaf balance moves the mean, and insertion rose
+by 17.2 ps and SS skew by 2.2 ps against the seventh pass (468.8 and
+88.8 ps, with the latest pin ``u_seg_out.skid_data[34]``). The seventh
+pass is the first routed build of
 the leaf balance inside the gated subtrees and of the 30 um leaf split.
 Both made the placed tree look better (record Clock cells on rail ends and
 leaves) and the routed one worse, against 457.4 ps and 82.3 ps in the
@@ -185,10 +191,12 @@ must stay under 10% of standard-cell area.
    :header-rows: 1
 
    * - Figure
-     - Value (final database, sixth full pass)
+     - Value (final database, eighth full pass)
    * - hold buffers
-     - 12,595 (11,142 after the tree, 951 at global route in the
-       functional pass and 502 in the shift view; 6 of them are RVT and
-       3 SLVT in the final database)
+     - 14,482 (12,406 inserted after the tree, 1,533 at global route in
+       the functional pass and 475 in the shift view; 23 of them are RVT
+       in the final database)
    * - share of standard-cell area
-     - 4.00% (918.18 of 22,927.46 um2)
+     - 4.53% (1,055.74 of 23,296.45 um2)
+
+The sixth full pass had 12,595 (4.00%) and the seventh 15,434 (4.83%).

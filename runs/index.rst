@@ -252,3 +252,15 @@ standard-cell area in um2 without macros.
        windows (51,343, 50,650 and 51,446 stock markers)
      - 23,299
      - document Release 1.0
+   * - eighth full pass
+     - final database and GDS (RTL of commit 3ecbf71, flow of commit
+       8e6c0da: compact leaves split by estimated wire resistance),
+       hand-off views (commit 47b4833); whole sign-off run
+     - +16.1 (signoff)
+     - 0
+     - +10.3 (SS), +3.1 (FF), signoff, both modes
+     - 0
+     - 0 routing violations; DRC passes on 145 of 722 windows (51,537
+       stock markers)
+     - 23,296
+     - Eighth full pass

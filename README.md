@@ -29,46 +29,46 @@ rail-end feeds.
 
 ## Targets and results
 
-Release 1.0 is commit 31b32ce (document Release 1.0). Its figures come from
-`make signoff RECORD=1 THREADS=7` on a clean checkout of that commit, which
-ended SIGNOFF OPEN: 28 groups pass and clocks is open on the clock-pin slew
-row of signoff/pending. The block is not signed off. That run went from the
-final database of the seventh full pass (RTL of commit 3ecbf71, flow of
-commit 9c67202, whose stage inputs 31b32ce leaves unchanged) to the hand-off
-views, the sign-off command and the project's own checks. The last column
-names the run where a figure comes from elsewhere; "Release 1.0" is that
-run, and its sign-off figures equal the seventh pass's.
+Release 1.0 is commit 31b32ce (document Release 1.0), with the seventh full
+pass's database and views. The figures below come from the eighth full pass
+(record Eighth full pass): the flow of commit 8e6c0da on the RTL of commit
+3ecbf71, then `make signoff RECORD=1 THREADS=12` on a clean checkout of
+commit 47b4833, which holds that pass's hand-off views. That run ended
+SIGNOFF OPEN: 28 groups pass and clocks is open on the clock-pin slew row
+of signoff/pending. The block is not signed off. The last column names the run where a
+figure comes from elsewhere; "Eighth pass" is that run, and "Release 1.0"
+the release's run on the seventh pass.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +20.7 ps at SS, met in both modes at every corner, TNS 0 | Release 1.0 |
-| hold | closed at SS and FF | met: func +19.2 ps SS, +9.4 ps TT, +3.0 ps FF; shift +13.1 ps SS, +9.4 ps TT, +3.0 ps FF | Release 1.0 |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +16.1 ps at SS, +189.9 ps at TT, +232.5 ps at FF; met in both modes at every corner, TNS 0 | Eighth pass |
+| hold | closed at SS and FF | met: +10.3 ps SS, +6.5 ps TT, +3.1 ps FF in both modes | Eighth pass |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
 | outline | 2:1 at 52% starting utilization | 376.92 x 188.46 um die (71,034 um2), 52.07%; 56% after global route | Fifth full pass (the sixth reused its floorplan) |
 | pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
-| clock insertion at SS | 350 ps or less | 468.8 ps with extracted parasitics, not met; four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Release 1.0 |
-| skew, unscheduled endpoints | 80 ps or less | not met at SS: 88.8 ps at SS, 67.2 ps at FF | Release 1.0 |
-| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not met: 62.7 ps on 8 of 34,050 register clock pins, all on one leaf wired on M2 and M3 only, at u_regs.spill_base[7] (sixth pass 62.2 ps on 8 pins of a landing leaf) | Release 1.0 |
-| scheduled offsets | within +/-110 ps, achieved within 20 ps | 9 of 12 within 20 ps at SS after the routed schedule stage; three pins land 23.2 to 29.8 ps early (document Skew schedule) | Release 1.0 |
-| hold buffers | under 10% of cell area | 4.83% (15,434 buffers, 1,125.14 of 23,298.97 um2) | Release 1.0 |
-| SLVT share | 28% of cells at most | 0.32% (469 of 147,712 cells) | Release 1.0 |
-| slew | 320 ps | met: signoff electrical passes in both modes at every corner | Release 1.0 |
-| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Release 1.0 |
-| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Release 1.0 (`make check-shift`) |
-| detailed route | no violations | 0, no antenna violation; signoff routing passes | Release 1.0 |
-| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Release 1.0 |
-| DRC | no class beyond a stock block's | passes on three draws of 145 of 722 windows: 51,343, 50,650 and 51,446 markers in 16 to 18 stock classes (default draw, `--seed 2`, `--seed 3`) | Release 1.0 |
-| static IR drop | 2% per rail | met: 1.66% on VDD (11.6 mV), 1.52% on VSS (10.6 mV), worst at the west-edge regfiles; the row ends west of the tag macro are fed by their own straps | Release 1.0 |
-| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Release 1.0 |
+| clock insertion at SS | 350 ps or less | 486.0 ps with extracted parasitics (468.8 ps in release 1.0), not met; four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Eighth pass |
+| skew, unscheduled endpoints | 80 ps or less | not met at SS: 91.0 ps at SS, 65.7 ps at FF (88.8 and 67.2 ps in release 1.0) | Eighth pass |
+| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not met: 71.5 ps on 1 of 34,050 register clock pins, u_refetch.u_merge.out_data[111], a register that the tree builder left on a trunk net; every other register clock pin is at 54.8 ps or less. Release 1.0 had 62.7 ps on 8 pins of one leaf wired on M2 and M3, which the eighth pass splits | Eighth pass |
+| scheduled offsets | within +/-110 ps, achieved within 20 ps | 9 of 12 within 20 ps at SS after the routed schedule stage; three pins land 20.3 to 25.3 ps early (document Skew schedule) | Eighth pass |
+| hold buffers | under 10% of cell area | 4.53% (14,482 buffers, 1,055.74 of 23,296.45 um2) | Eighth pass |
+| SLVT share | 28% of cells at most | 0.27% (401 of 147,020 cells) | Eighth pass |
+| slew | 320 ps | met: signoff electrical passes in both modes at every corner | Eighth pass |
+| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Eighth pass |
+| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Eighth pass (`make check-shift`) |
+| detailed route | no violations | 0, no antenna violation; signoff routing passes (6 of 6) | Eighth pass |
+| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Eighth pass |
+| DRC | no class beyond a stock block's | passes on 145 of 722 windows: 51,537 markers in 16 stock classes (default draw); release 1.0 passed on three draws (51,343, 50,650 and 51,446 markers) | Eighth pass |
+| static IR drop | 2% per rail | met: 1.66% on VDD (11.6 mV), 1.52% on VSS (10.7 mV), worst at the west-edge regfiles; the row ends west of the tag macro are fed by their own straps | Eighth pass |
+| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Eighth pass |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
 | admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 with the bench runs scan_hold and landing_overdue (survivor 21, argued in the document Verification) | Release 1.0 |
-| coverage | 90% of lines and of branches | 99.79% of lines, 99.74% of branches | Release 1.0 |
-| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Release 1.0 |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 with the bench runs scan_hold and landing_overdue (the run notes survivor 21 alone, argued in the document Verification) | Eighth pass |
+| coverage | 90% of lines and of branches | coverage group passes (3 of 3 items); 99.79% of lines and 99.74% of branches in release 1.0 on the same RTL and bench | Eighth pass |
+| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Eighth pass |
 | size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 120,662 synthesized cells; 144,336 standard cells in the final database | Sixth full pass |
 
 ## RTL freeze
@@ -96,19 +96,24 @@ report, a review or a failing test.
 ## Status
 
 Every unit is written at full size, and the bench passes its twelve runs.
-The flow has run seven times from synthesis to the GDS (records First to
-Seventh full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
-hands off the seventh pass's final database with its views, and its whole
-sign-off run ended SIGNOFF OPEN: 28 groups pass, among them slack, hold,
-electrical, ir, bench, coverage, mutants, equivalence, gate-level
-simulation, the constraint audits, rebuilt (the committed views), routing,
-DRC and LVS. The block is not signed off. What is open:
+The flow has run eight times from synthesis to the GDS (records First to
+Eighth full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
+hands off the seventh pass's final database with its views; its whole
+sign-off run ended SIGNOFF OPEN on one item, the clock-pin slew at TT.
+The eighth pass splits the compact clock leaves whose wire would be too
+resistive on M2 and M3, which removed that leaf's miss, and its views are
+committed in handoff/. Its whole sign-off run ended SIGNOFF OPEN on the same item. The block is
+not signed off. What is open:
 
-- clock-pin slew at TT, 62.7 ps on 8 register clock pins of one leaf, whose
-  wire is all on M2 and M3 (the pending row of the clocks group);
-- clock insertion, 468.8 ps against 350 ps, with the skew among
-  unscheduled sinks at 88.8 ps at SS (limit 80) and three scheduled pins
-  23 to 30 ps early after the routed schedule stage (the project's clock
+- clock-pin slew at TT, 71.5 ps on one register clock pin that the tree
+  builder left on a trunk net, where the leaf split added five loads (the
+  pending row of the clocks group). The clock stage on the branch
+  trunk-registers moves such registers to the nearest leaf of their net
+  (three in this pass); it has run in scratch at the clock stage only and is
+  not yet routed;
+- clock insertion, 486.0 ps against 350 ps, with the skew among
+  unscheduled sinks at 91.0 ps at SS (limit 80) and three scheduled pins
+  20 to 25 ps early after the routed schedule stage (the project's clock
   report, pending row clock_insertion).
 
 signoff/pending lists every open item with its figure, what limits it and
@@ -166,7 +171,7 @@ rumur (Debian package `rumur`).
 | `make bench` | `signoff run signoff/farsund_sbm.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement into build/flow/ |
 | `make tree` | the clock tree and the skew schedule, with clock cells kept off the rail ends at macro halos (`4_2_schedule.odb`) |
-| `make cts` | leaves split from 30 um on, leaf balance (ungated leaves and leaves inside the gated subtrees), scan chains laid again by clock leaf, repair at SS and FF (`4_cts.odb`) |
+| `make cts` | leaves split from 30 um on and where their wire at M2's resistance would pass 36 ps of clock-pin slew at SS, leaf balance (ungated leaves and leaves inside the gated subtrees), scan chains laid again by clock leaf, repair at SS and FF (`4_cts.odb`) |
 | `make grt`, `make route`, `make final` | global route and repair (functional view, then the shift view), detailed route, then (after `make eco`) fill, parasitics and GDS (`6_final.odb`, `6_final.gds`) |
 | `make schedule` | the skew schedule on the extracted routed database: each scheduled macro clock pin more than 10 ps from intent at SS gets the threshold twin of its tap buffer that brings it nearest (no wire changes; `5_2_schedule.odb`, figures in `build/flow/reports/5_2_schedule.txt`); `SCHEDULE_RESIZE=1` also tries other buffer sizes and routes their nets again, which the flow leaves off (document Skew schedule) |
 | `make eco` | the timing ECO on the extracted routed database: cells on failing paths move to their threshold twins (RVT for hold, SLVT for setup and for the drivers of nets over 300 ps of slew), which the kit draws alike, so nothing is routed again (`5_3_eco.odb`, figures in `build/flow/reports/5_3_eco.txt`); the final stage reads its database |
