@@ -230,7 +230,8 @@ then moves the leaves that sit more than 20 ps from the new mean.
 Next
 ====
 
-The trunk-register move is on the branch trunk-registers (commit 108d487).
+The trunk-register move is in ``flow/trunk_registers.tcl``, which the
+flow does not yet source, so the committed views still match the flow.
 It ran in scratch at the clock stage only, on 3 threads from this pass's
 scheduled tree: three registers moved to leaves 3.4 to 8.1 um from their
 buffers, none is left on a trunk net, and by estimate setup is +11.5 ps at

@@ -107,8 +107,8 @@ not signed off. What is open:
 
 - clock-pin slew at TT, 71.5 ps on one register clock pin that the tree
   builder left on a trunk net, where the leaf split added five loads (the
-  pending row of the clocks group). The clock stage on the branch
-  trunk-registers moves such registers to the nearest leaf of their net
+  pending row of the clocks group). The candidate clock-stage step in
+  flow/trunk_registers.tcl, not yet sourced by the flow, moves such registers to the nearest leaf of their net
   (three in this pass); it has run in scratch at the clock stage only and is
   not yet routed;
 - clock insertion, 486.0 ps against 350 ps, with the skew among
@@ -129,7 +129,8 @@ register tree, and 41.3 ps in a clock gate (document Release 1.0, section
 Open). A designed H-tree trunk with the gates copied to their leaf clusters
 and SLVT clock cells reached 312.9 ps at the tree stage by estimate, but
 its macro offsets and hold after clock repair are not yet closed, so it is
-kept on the branch clock-trunk and not in the flow (record Clock trunk
+not in the flow; its branch clock-trunk is not in this repository's
+history any more, and the record describes it (record Clock trunk
 study). The clock rule keeps double spacing at the default width, because
 the first detailed route could not clear the shapes of the double-width
 version (specification, section Clock tree and skew schedule).
