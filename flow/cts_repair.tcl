@@ -6,6 +6,7 @@ source flow/guards.tcl
 source flow/skew_schedule.tcl
 source flow/restitch.tcl
 source flow/clock_cells.tcl
+source flow/trunk_registers.tcl
 read_db $results/4_2_schedule.odb
 apply_stage_settings
 set block [ord::get_db_block]
@@ -36,6 +37,11 @@ for {set round 0} {$round < 3 && [split_resistive_leaves 36]} {incr round} {
   clear_row_ends
   detailed_placement
 }
+# A register that the tree builder left on a trunk net reached 71.5 ps of
+# clock-pin slew at TT in the eighth full pass, against 60 ps, while every
+# leaf pin stayed under 55 ps: such registers move to the nearest leaf of the
+# same net (flow/trunk_registers.tcl) before the leaves are balanced.
+utl::info FLW 139 "[registers_off_trunks] registers moved off trunk nets"
 balance_leaves $root
 balance_gated_leaves
 clear_row_ends

@@ -105,7 +105,7 @@ tree: place
 
 # leaf balance, scan chains by clock leaf, repair at SS and FF
 CTS_INPUTS = $(FLOW_BUILD)/tree.stamp flow/corners.tcl flow/guards.tcl flow/cts_repair.tcl flow/skew_schedule.tcl \
-  flow/restitch.tcl flow/clock_cells.tcl constraints/func.sdc
+  flow/restitch.tcl flow/clock_cells.tcl flow/trunk_registers.tcl constraints/func.sdc
 CTS_DB = $(FLOW_RESULTS)/4_cts.odb
 
 cts: tree

@@ -1,9 +1,3 @@
-# Candidate clock-stage step, not yet sourced by the flow (record Eighth full
-# pass, section Next). flow/cts_repair.tcl would call it after the leaf
-# splits and before balance_leaves:
-#   utl::info FLW 139 "[registers_off_trunks] registers moved off trunk nets"
-# It needs output_iterm from flow/skew_schedule.tcl.
-
 # Registers on trunk nets
 #
 # The tree builder leaves a few registers on nets that also feed leaf
