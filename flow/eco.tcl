@@ -16,7 +16,8 @@
 # threshold voltage. The kit draws the three flavours of a cell alike but
 # for the threshold layer, so no wire changes and no net is routed again:
 #   - setup: cells on a failing path move from LVT to their SLVT twin;
-#   - slew: drivers of nets over 300 ps move from LVT to their SLVT twin;
+#   - slew: drivers of nets over 300 ps move from LVT to their SLVT twin,
+#     registers only where every path from them holds with room;
 #   - hold: cells on a failing path move from LVT or SLVT to their RVT
 #     twin, the slowest first, where the setup slack through the cell
 #     leaves room for the slower twin.
@@ -241,12 +242,31 @@ foreach name [slew_pins $slew_search $reports/5_3_eco_slew.txt] {
   }
   dict lappend slew_drivers [sta::sta_to_db_inst [[lindex $driver 0] instance]] $name
 }
+# Registers keep their threshold unless every path from them holds by
+# register_hold_room, since their clock-to-output sets hold. In the ninth
+# full pass an SDFHx1 drove 98 um of wire to an inverter and reached
+# 326.1 ps at SS against 320 ps, while its paths held by 128 ps at SS.
+set register_hold_room 30.0
+proc output_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 set slew_cells [dict create]
 dict for {inst names} $slew_drivers {
   set master [[$inst getMaster] getName]
   set twin [twin_master $inst SL]
-  # Registers keep their threshold, since their clock-to-output sets hold.
-  if {[regexp {DFF|SDF|ICG|DHL|DLL} $master] || ![string match *_ASAP7_75t_L $master] || $twin eq "NULL"} {
+  set register [regexp {DFF|SDF|DHL|DLL} $master]
+  if {[regexp {ICG} $master] || ![string match *_ASAP7_75t_L $master] || $twin eq "NULL"
+      || ($register && [output_hold_slack $inst] < $register_hold_room)} {
     eco_note "slew: [$inst getName] $master left ([llength $names] pins)"
     continue
   }
