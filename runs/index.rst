@@ -264,3 +264,16 @@ standard-cell area in um2 without macros.
        stock markers)
      - 23,296
      - Eighth full pass
+   * - ninth full pass
+     - final database and GDS (flow of commit c0a334b: registers moved off
+       trunk nets), hand-off views (commit b73d62e); whole sign-off run
+       SIGNOFF FAIL on electrical alone; ECO change (commit 8e4eadd) and
+       ``--only electrical,slack`` pass
+     - +16.4 (signoff)
+     - 0
+     - +14.6 (SS), +3.0 (FF), signoff, both modes
+     - 0
+     - 0 routing violations; DRC passes on 145 of 722 windows (51,868
+       stock markers)
+     - 23,315
+     - Ninth full pass

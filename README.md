@@ -9,7 +9,7 @@ It is one flat ASAP7 block at 937.5 MHz with ten SRAM macros.
 
 ![routed block](runs/6_final.png)
 
-The picture shows the final database of the seventh full pass (`make
+The picture shows the final database of the ninth full pass (`make
 final`): the four landing macros flush with the south and east edges, the
 staging and tag macros stacked in the middle of the south edge, the two
 regfiles on the west edge, the M8 and M9 mesh of the power grid over
@@ -30,45 +30,48 @@ rail-end feeds.
 ## Targets and results
 
 Release 1.0 is commit 31b32ce (document Release 1.0), with the seventh full
-pass's database and views. The figures below come from the eighth full pass
-(record Eighth full pass): the flow of commit 8e6c0da on the RTL of commit
+pass's database and views. The figures below come from the ninth full pass
+(record Ninth full pass): the flow of commit c0a334b on the RTL of commit
 3ecbf71, then `make signoff RECORD=1 THREADS=12` on a clean checkout of
-commit 47b4833, which holds that pass's hand-off views. That run ended
-SIGNOFF OPEN: 28 groups pass and clocks is open on the clock-pin slew row
-of signoff/pending. The block is not signed off. The last column names the run where a
-figure comes from elsewhere; "Eighth pass" is that run, and "Release 1.0"
-the release's run on the seventh pass.
+commit b73d62e, which holds that pass's hand-off views. That run ended
+SIGNOFF FAIL on one group: clocks passes now, and electrical failed on one
+pin (326.1 ps of slew at SS against 320). The threshold ECO was changed for
+it (commit 8e4eadd), and `signoff run --only electrical,slack` on the
+database that it writes passes both groups; the whole run has not been
+repeated on that commit. The block is not signed off. The last column names
+the run where a figure comes from elsewhere; "Ninth pass" is that run, and
+"Release 1.0" the release's run on the seventh pass.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +16.1 ps at SS, +189.9 ps at TT, +232.5 ps at FF; met in both modes at every corner, TNS 0 | Eighth pass |
-| hold | closed at SS and FF | met: +10.3 ps SS, +6.5 ps TT, +3.1 ps FF in both modes | Eighth pass |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +16.4 ps at SS, +179.4 ps at TT, +224.8 ps at FF; met in both modes at every corner, TNS 0 | Ninth pass |
+| hold | closed at SS and FF | met: +14.6 ps SS, +8.1 ps TT, +3.0 ps FF in both modes | Ninth pass |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
 | outline | 2:1 at 52% starting utilization | 376.92 x 188.46 um die (71,034 um2), 52.07%; 56% after global route | Fifth full pass (the sixth reused its floorplan) |
 | pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
-| clock insertion at SS | 350 ps or less | 486.0 ps with extracted parasitics (468.8 ps in release 1.0), not met; four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Eighth pass |
-| skew, unscheduled endpoints | 80 ps or less | not met at SS: 91.0 ps at SS, 65.7 ps at FF (88.8 and 67.2 ps in release 1.0) | Eighth pass |
-| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not met: 71.5 ps on 1 of 34,050 register clock pins, u_refetch.u_merge.out_data[111], a register that the tree builder left on a trunk net; every other register clock pin is at 54.8 ps or less. Release 1.0 had 62.7 ps on 8 pins of one leaf wired on M2 and M3, which the eighth pass splits | Eighth pass |
-| scheduled offsets | within +/-110 ps, achieved within 20 ps | 9 of 12 within 20 ps at SS after the routed schedule stage; three pins land 20.3 to 25.3 ps early (document Skew schedule) | Eighth pass |
-| hold buffers | under 10% of cell area | 4.53% (14,482 buffers, 1,055.74 of 23,296.45 um2) | Eighth pass |
-| SLVT share | 28% of cells at most | 0.27% (401 of 147,020 cells) | Eighth pass |
-| slew | 320 ps | met: signoff electrical passes in both modes at every corner | Eighth pass |
-| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Eighth pass |
-| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Eighth pass (`make check-shift`) |
-| detailed route | no violations | 0, no antenna violation; signoff routing passes (6 of 6) | Eighth pass |
-| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Eighth pass |
-| DRC | no class beyond a stock block's | passes on 145 of 722 windows: 51,537 markers in 16 stock classes (default draw); release 1.0 passed on three draws (51,343, 50,650 and 51,446 markers) | Eighth pass |
-| static IR drop | 2% per rail | met: 1.66% on VDD (11.6 mV), 1.52% on VSS (10.7 mV), worst at the west-edge regfiles; the row ends west of the tag macro are fed by their own straps | Eighth pass |
-| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Eighth pass |
+| clock insertion at SS | 350 ps or less | 468.8 ps with extracted parasitics (486.0 ps in the eighth pass, 468.8 ps in release 1.0), not met; four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Ninth pass |
+| skew, unscheduled endpoints | 80 ps or less | not met at SS: 86.2 ps at SS, 64.9 ps at FF (91.0 and 65.7 ps in the eighth pass) | Ninth pass |
+| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | met: signoff clocks passes 13 of 13; by the flow's extracted parasitics at TT every register clock pin is at 47.6 ps or less, after the clock stage moved the three registers that the tree builder had left on trunk nets (71.5 ps in the eighth pass). Clock-gate pins, which sign-off does not judge, reach 82.8 ps (16 of 206 over 55 ps) | Ninth pass |
+| scheduled offsets | within +/-110 ps, achieved within 20 ps | 10 of 12 within 20 ps at SS after the routed schedule stage; two pins land 24.8 and 29.3 ps early (document Skew schedule) | Ninth pass |
+| hold buffers | under 10% of cell area | 4.62% (14,762 buffers, 1,076.15 of 23,315.46 um2) | Ninth pass |
+| SLVT share | 28% of cells at most | 0.27% (400 of 147,292 cells) | Ninth pass |
+| slew | 320 ps | not met in the ninth pass's run: one pin at 326.1 ps at SS, on a register's 98 um net; with the ECO change of commit 8e4eadd electrical passes 13 of 13 (worst 298.4 ps) in `signoff run --only electrical,slack` on the database that it writes | Ninth pass |
+| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Ninth pass |
+| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Ninth pass (`make check-shift`) |
+| detailed route | no violations | 0, no antenna violation; signoff routing passes (6 of 6) | Ninth pass |
+| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Ninth pass |
+| DRC | no class beyond a stock block's | passes on 145 of 722 windows: 51,868 markers in 16 stock classes (default draw); release 1.0 passed on three draws (51,343, 50,650 and 51,446 markers) | Ninth pass |
+| static IR drop | 2% per rail | met: signoff ir passes 2 of 2 (figures per rail are in the run's ir reports, not yet copied to the record); 1.66% on VDD and 1.52% on VSS in the eighth pass | Ninth pass |
+| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Ninth pass |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
 | admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 with the bench runs scan_hold and landing_overdue (the run notes survivor 21 alone, argued in the document Verification) | Eighth pass |
-| coverage | 90% of lines and of branches | coverage group passes (3 of 3 items); 99.79% of lines and 99.74% of branches in release 1.0 on the same RTL and bench | Eighth pass |
-| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Eighth pass |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 with the bench runs scan_hold and landing_overdue (the run notes survivor 21 alone, argued in the document Verification) | Ninth pass |
+| coverage | 90% of lines and of branches | coverage group passes (3 of 3 items); 99.79% of lines and 99.74% of branches in release 1.0 on the same RTL and bench | Ninth pass |
+| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Ninth pass |
 | size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 120,662 synthesized cells; 144,336 standard cells in the final database | Sixth full pass |
 
 ## RTL freeze
@@ -96,25 +99,23 @@ report, a review or a failing test.
 ## Status
 
 Every unit is written at full size, and the bench passes its twelve runs.
-The flow has run eight times from synthesis to the GDS (records First to
-Eighth full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
-hands off the seventh pass's final database with its views; its whole
-sign-off run ended SIGNOFF OPEN on one item, the clock-pin slew at TT.
-The eighth pass splits the compact clock leaves whose wire would be too
-resistive on M2 and M3, which removed that leaf's miss, and its views are
-committed in handoff/. Its whole sign-off run ended SIGNOFF OPEN on the same item. The block is
-not signed off. What is open:
+The flow has run nine times from synthesis to the GDS (records First to
+Ninth full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
+hands off the seventh pass's final database with its views. The ninth pass
+moves registers off trunk nets, and its whole sign-off run passes clocks
+for the first time; it ended SIGNOFF FAIL on one electrical pin, which the
+ECO change of commit 8e4eadd mends (electrical and slack pass on its
+database). The whole run has not been repeated on that commit, so the
+block is not signed off. What is open:
 
-- clock-pin slew at TT, 71.5 ps on one register clock pin that the tree
-  builder left on a trunk net, where the leaf split added five loads (the
-  pending row of the clocks group). The candidate clock-stage step in
-  flow/trunk_registers.tcl, not yet sourced by the flow, moves such registers to the nearest leaf of their net
-  (three in this pass); it has run in scratch at the clock stage only and is
-  not yet routed;
-- clock insertion, 486.0 ps against 350 ps, with the skew among
-  unscheduled sinks at 91.0 ps at SS (limit 80) and three scheduled pins
-  20 to 25 ps early after the routed schedule stage (the project's clock
-  report, pending row clock_insertion).
+- the whole sign-off run on the current commit;
+- clock insertion, 468.8 ps against 350 ps, with the skew among
+  unscheduled sinks at 86.2 ps at SS (limit 80) and two scheduled pins
+  24.8 and 29.3 ps early after the routed schedule stage (the project's
+  clock report, pending row clock_insertion);
+- clock-gate pins up to 82.8 ps of slew at TT, driven over 85 to 123 um by
+  the gate balance's tap buffers; sign-off does not judge them (record
+  Ninth full pass, section Clock-gate pins).
 
 signoff/pending lists every open item with its figure, what limits it and
 the attempts made. The run with the release bars, in which an open item
