@@ -293,8 +293,8 @@ two steps:
    phase against the slot they take. The bench counts the phases from the
    AR handshakes. Once all 16 blocks have been read, segment out runs and
    the blocks must leave in the order of the rule, computed from the
-   deadlines stored at arrival. The first two are taken while each is the
-   only block landed, and the other 14 must leave latest arrival first.
+   deadlines stored at arrival. The first is taken while it is the only
+   block landed, and the other 15 must leave latest arrival first.
 
 The second round starts 8 cycles later against the time counter than the
 first, so the picks that meet the scan at the critical phase fall on other

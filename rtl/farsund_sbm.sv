@@ -242,6 +242,22 @@ module farsund_sbm
   // every write is a single beat
   assign axi_wlast = axi_wvalid;
 
+  // AW and W handshakes at the pins. A write is outstanding from the later of
+  // its two handshakes until its B. The B stage is one flop deep, so a B seen
+  // by the write engine was at the pins one cycle after these flops loaded.
+  logic aw_taken;
+  logic w_taken;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      aw_taken <= 1'b0;
+      w_taken <= 1'b0;
+    end else begin
+      aw_taken <= axi_awvalid & axi_awready;
+      w_taken <= axi_wvalid & axi_wready;
+    end
+  end
+
   sbm_port_stage #(.WIDTH(2)) u_axi_b (
     .clk      (core_clk),
     .rst      (core_rst),
@@ -399,6 +415,8 @@ module farsund_sbm
     .w_valid        (w_valid),
     .w_ready        (w_ready),
     .w_data         (w_data),
+    .aw_taken       (aw_taken),
+    .w_taken        (w_taken),
     .b_valid        (b_valid),
     .b_ready        (b_ready),
     .b_resp         (b_resp)

@@ -162,6 +162,10 @@ module sbm_admission
   logic                  depart_bank;
   logic [ROW_BITS-1:0]   depart_row;
   logic [COUNT_BITS-1:0] depart_head_count;
+  logic [6:0]            depart_clock;
+  logic [6:0]            depart_fifo_stamp [DEPART_DEPTH];
+  logic [6:0]            depart_age;
+  logic                  depart_force;
 
   assign depart_full = depart_level == 3'(DEPART_DEPTH);
   assign depart_ready = ~depart_full;
@@ -190,8 +194,24 @@ module sbm_admission
     if (depart_push) begin
       depart_fifo_queue[depart_tail] <= depart_queue;
       depart_fifo_count[depart_tail] <= depart_count;
+      depart_fifo_stamp[depart_tail] <= depart_clock;
     end
   end
+
+  // Departure age. Arrivals of the head's bank wait once the head departure
+  // has been queued for 32 cycles, because a bank that takes an arrival every
+  // cycle would otherwise never free a cycle for it. A head never gets much
+  // past 32 + DEPART_DEPTH cycles old, so seven bits of stamp do not wrap.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      depart_clock <= '0;
+    end else begin
+      depart_clock <= depart_clock + 1'b1;
+    end
+  end
+
+  assign depart_age = depart_clock - depart_fifo_stamp[depart_head];
+  assign depart_force = (depart_level != '0) & (depart_age >= 7'd32);
 
   // loop stage registers, one per bank
   logic [1:0]                l_valid;
@@ -276,7 +296,8 @@ module sbm_admission
   assign onchip_accept = ~onchip_valid | onchip_ready;
   assign arrival_room = ~(arrival_fresh & ~arrival_must & ~onchip_accept) & ~(arrival_pending & ~onchip_accept);
   assign spill_room = stage_room & slot_room & ~(arrival_fresh & arrival_might);
-  assign advance = head_valid & ~clearing & arrival_room & ~depart_full & ~sweep_force & (~might_spill | spill_room);
+  assign advance = head_valid & ~clearing & arrival_room & ~depart_full & ~sweep_force & (~might_spill | spill_room)
+                 & ~(depart_force & (head_bank == depart_bank));
 
   // sweep pointer and starvation count
   logic [QUEUE_BITS-1:0] sweep_queue;
@@ -400,6 +421,7 @@ module sbm_admission
       .is_sweep        (l_valid[b] & l_sweep[b]),
       .lossless        (arrival_lossless),
       .arrival_deadline(arrival_deadline),
+      .now             (now),
       .depart_count    (l_count[b]),
       .new_slot        (ready_slot),
       .pressure        (pressure),

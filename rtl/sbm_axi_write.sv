@@ -28,6 +28,8 @@ module sbm_axi_write
   output logic                     w_valid,
   input  logic                     w_ready,
   output logic [SEG_BITS-1:0]      w_data,
+  input  logic                     aw_taken,
+  input  logic                     w_taken,
   input  logic                     b_valid,
   output logic                     b_ready,
   input  logic [1:0]               b_resp,
@@ -104,12 +106,41 @@ module sbm_axi_write
     end
   end
 
-  // B responses, in order under the one write ID
+  // Writes at the pins. A write is outstanding from the later of its AW and
+  // W handshakes (aw_taken and w_taken, one cycle after the pins) until its B.
+  // The two handshake counts differ by at most the two entries of a port
+  // stage, so each lead counter holds it, and at most one is non-zero.
+  logic [1:0]              aw_lead;
+  logic [1:0]              w_lead;
+  logic [2:0]              aw_seen;
+  logic [2:0]              w_seen;
+  logic                    pin_pair;
+  logic [COUNTER_BITS-1:0] pin_written;
+
+  assign aw_seen = {1'b0, aw_lead} + 3'(aw_taken);
+  assign w_seen = {1'b0, w_lead} + 3'(w_taken);
+  assign pin_pair = (aw_seen != '0) & (w_seen != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_lead <= '0;
+      w_lead <= '0;
+      pin_written <= '0;
+    end else begin
+      aw_lead <= 2'(aw_seen - 3'(pin_pair));
+      w_lead <= 2'(w_seen - 3'(pin_pair));
+      pin_written <= pin_written + COUNTER_BITS'(pin_pair);
+    end
+  end
+
+  // B responses, in order under the one write ID. A B with no write
+  // outstanding at the pins is stray. Every BRESP other than OKAY counts as
+  // an error, stray or not.
   logic b_stray;
   logic b_matched;
 
   assign b_ready = 1'b1;
-  assign b_stray = outstanding == '0;
+  assign b_stray = pin_written == answered;
   assign b_matched = b_valid & ~b_stray;
 
   always_ff @(posedge clk) begin
@@ -122,7 +153,7 @@ module sbm_axi_write
       issued <= issued + COUNTER_BITS'(write_take);
       answered <= answered + COUNTER_BITS'(b_matched);
       stray_b <= b_valid & b_stray;
-      bresp_error <= b_matched & (b_resp != 2'b00);
+      bresp_error <= b_valid & (b_resp != 2'b00);
     end
   end
 

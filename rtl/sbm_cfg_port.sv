@@ -1,6 +1,9 @@
 // Register port front end on clk_cfg. The host's four-phase request is
 // registered, then passed to clk_core as a level with held address and data
 // words beside it; the core's acknowledge comes back through two stages.
+// The level to the core falls as soon as the acknowledge is seen, so a core
+// reset that ends while the host still holds its request finds no request
+// and cannot serve an access a second time.
 // Held words have no reset and load only when the request to the core rises,
 // so a reset on either side never changes a word that a qualifier still covers.
 module sbm_cfg_port (
@@ -78,6 +81,17 @@ module sbm_cfg_port (
     end
   end
 
+  // request level to the core: from start until the acknowledge is seen
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_req <= 1'b0;
+    end else if (start) begin
+      held_req <= 1'b1;
+    end else if (finish) begin
+      held_req <= 1'b0;
+    end
+  end
+
   // held words
   logic        write_held;
   logic [7:0]  addr_held;
@@ -98,7 +112,6 @@ module sbm_cfg_port (
     end
   end
 
-  assign held_req = req_out;
   assign held_write = write_held;
   assign held_addr = addr_held;
   assign held_wdata = wdata_held;

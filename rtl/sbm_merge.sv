@@ -3,7 +3,8 @@
 // previous block of its queue has left and no segment of its queue waits on the
 // on-chip path. Overdue blocks go first by age, then the earliest deadline, and
 // the next block is chosen while the current one is read, so reads run across
-// block boundaries. The output register alternates between the landing read FIFO
+// block boundaries. Until it becomes the head, the next block gives way to any
+// block that ranks ahead of it. The output register alternates between the landing read FIFO
 // and the on-chip FIFO, and takes only landing segments while the one at the head
 // belongs to an overdue block.
 module sbm_merge
@@ -216,6 +217,22 @@ module sbm_merge
     choice_valid = |win;
   end
 
+  // The choice excludes the next block, so it replaces it when it ranks ahead
+  logic [LAND_SLOTS-1:0] beats_next;
+  logic                  replace_next;
+
+  always_comb begin
+    for (int j = 0; j < LAND_SLOTS; j++) begin
+      if (slot_overdue[j]) begin
+        beats_next[j] = ~slot_overdue[next_slot] | older[j][next_slot];
+      end else begin
+        beats_next[j] = ~slot_overdue[next_slot] & earlier[j][next_slot];
+      end
+    end
+  end
+
+  assign replace_next = |(win & beats_next);
+
   // landing reads
   logic [2:0] read_reserved;
   logic       release_free;
@@ -258,7 +275,7 @@ module sbm_merge
     end else if (read_valid) begin
       head_index <= head_index + 5'd1;
     end
-    if (head_free || !next_valid) begin
+    if (head_free || !next_valid || replace_next) begin
       next_slot <= choice_slot;
     end
   end

@@ -13,6 +13,7 @@ module sbm_queue_update
   input  logic                     is_sweep,
   input  logic                     lossless,
   input  logic [DEADLINE_BITS-1:0] arrival_deadline,
+  input  logic [DEADLINE_BITS-1:0] now,
   input  logic [COUNT_BITS-1:0]    depart_count,
   input  logic [SLOT_BITS-1:0]     new_slot,
   input  logic                     pressure,
@@ -63,6 +64,8 @@ module sbm_queue_update
   logic [SLOT_BITS-1:0]      block_slot;
   logic [DEADLINE_BITS-1:0]  deadline_gap;
   logic                      arrival_earlier;
+  logic [DEADLINE_BITS-1:0]  deadline_left;
+  logic                      overdue;
   logic [DEADLINE_BITS-1:0]  block_deadline;
   logic [SEQ_BITS-1:0]       arrival_seq;
   logic [63:0]               arrival_row;
@@ -76,7 +79,12 @@ module sbm_queue_update
   assign block_slot = open ? slot : new_slot;
   assign deadline_gap = arrival_deadline - deadline;
   assign arrival_earlier = deadline_gap[DEADLINE_BITS-1];
-  assign block_deadline = (~open | arrival_earlier) ? arrival_deadline : deadline;
+
+  // An overdue block keeps its deadline. Against a far arrival deadline the
+  // gap can pass half the deadline range and read as earlier.
+  assign deadline_left = deadline - now;
+  assign overdue = deadline_left[DEADLINE_BITS-1];
+  assign block_deadline = (~open | (arrival_earlier & ~overdue)) ? arrival_deadline : deadline;
   assign arrival_seq = open ? seq : seq + 1'b1;
   assign arrival_row = {2'b00, block_deadline, arrival_seq, index + 1'b1, block_slot, ~full, occupancy + 1'b1};
 

@@ -52,6 +52,8 @@ module sbm_spill
   output logic                     w_valid,
   input  logic                     w_ready,
   output logic [SEG_BITS-1:0]      w_data,
+  input  logic                     aw_taken,
+  input  logic                     w_taken,
   input  logic                     b_valid,
   output logic                     b_ready,
   input  logic [1:0]               b_resp
@@ -171,6 +173,8 @@ module sbm_spill
     .w_valid        (w_valid),
     .w_ready        (w_ready),
     .w_data         (w_data),
+    .aw_taken       (aw_taken),
+    .w_taken        (w_taken),
     .b_valid        (b_valid),
     .b_ready        (b_ready),
     .b_resp         (b_resp),

@@ -3,7 +3,8 @@
 // when the wrap-around deadline order has no outright winner. The deadline, age and
 // queue relations of every pair of entries are stored when the younger one is
 // inserted, so each entry's win is one AND over its row. Eligibility and the winner
-// are registered in turn, and the pick waits in an output register until it is taken.
+// are registered in turn, and the output register offers the latest winner in every
+// cycle until the refetch side takes it.
 module sbm_window
   import sbm_pkg::*;
 (
@@ -50,7 +51,6 @@ module sbm_window
   logic [COUNT_BITS-1:0]    entry_count [WINDOW];
   logic [DEADLINE_BITS-1:0] entry_deadline [WINDOW];
   logic [WINDOW-1:0]        pick_at;
-  logic [WINDOW-1:0]        presented;
   logic [WINDOW-1:0]        candidate;
   logic [WINDOW-1:0]        taken;
   logic [WINDOW-1:0]        insert_target;
@@ -60,10 +60,10 @@ module sbm_window
   logic [WINDOW-1:0]        insert_at;
   logic [WINDOW-1:0]        valid_next;
 
-  // The presented pick stays valid until it is taken, but it no longer competes and
-  // no longer blocks its queue, because it leaves ahead of anything picked after it.
-  assign presented = pick_valid ? pick_at : '0;
-  assign candidate = valid & ~presented;
+  // A presented pick still competes and still blocks its queue until it is taken,
+  // so a block that turns overdue or lands later can replace it, and no younger
+  // block of its queue goes first.
+  assign candidate = valid;
   assign taken = (pick_valid & pick_ready) ? pick_at : '0;
   assign valid_next = (valid & ~taken) | insert_at;
 
@@ -240,9 +240,9 @@ module sbm_window
   end
 
   // winner
-  // This stage sees eligibility one cycle old. An entry that has been presented since
-  // can still win here, and the pick register then drops it. Entries inserted since
-  // wait a cycle, and no older block of a queue can arrive later.
+  // This stage sees eligibility one cycle old. An entry that has been taken since can
+  // still win here, and the pick register then drops it. Entries inserted since wait
+  // a cycle, and no older block of a queue can arrive later.
   logic [WINDOW-1:0] by_age;
   logic [WINDOW-1:0] first_due;
   logic [WINDOW-1:0] first_in;
@@ -279,9 +279,8 @@ module sbm_window
   end
 
   // pick register
-  // The winner is one cycle old. It is dropped if it has been presented meanwhile,
-  // and the stage after next offers the next one.
-  logic                     pick_load;
+  // The winner is one cycle old. It is dropped if it has been taken meanwhile or is
+  // taken in this cycle, and the stage after next offers the next one.
   logic                     win_live;
   logic                     pick_clk;
   logic [SLOT_BITS-1:0]     chosen_slot;
@@ -290,8 +289,7 @@ module sbm_window
   logic [COUNT_BITS-1:0]    chosen_count;
   logic [DEADLINE_BITS-1:0] chosen_deadline;
 
-  assign pick_load = ~pick_valid | pick_ready;
-  assign win_live = win_any & (|(win_at & candidate));
+  assign win_live = win_any & (|(win_at & valid & ~taken));
 
   always_comb begin
     chosen_slot = '0;
@@ -312,7 +310,7 @@ module sbm_window
     if (rst) begin
       pick_valid <= 1'b0;
       pick_overdue <= 1'b0;
-    end else if (pick_load) begin
+    end else begin
       pick_valid <= win_live;
       pick_overdue <= win_live & (|(win_at & overdue));
     end
@@ -320,7 +318,7 @@ module sbm_window
 
   sbm_clock_gate u_pick_gate (
     .clk        (clk),
-    .enable     (pick_load & win_live),
+    .enable     (win_live),
     .test_enable(scan_en),
     .gated_clk  (pick_clk)
   );

@@ -2491,12 +2491,11 @@ module sbm_tb;
         queue_of[k] = u_dram.read_queues[k];
         age_of[k] = k;
         deadline_of[k] = (seg_time[pending[queue_of[k]][0]] + 20000 + 100 * (ranked_queue + RANKED_BLOCKS - 1 - queue_of[k])) % (1 << DEADLINE_BITS);
-        taken[k] = k < 2;
+        taken[k] = k < 1;
       end
       expected.delete();
       expected.push_back(queue_of[0]);
-      expected.push_back(queue_of[1]);
-      for (int n = 2; n < RANKED_BLOCKS; n++) begin
+      for (int n = 1; n < RANKED_BLOCKS; n++) begin
         best = RANKED_BLOCKS;
         for (int k = 0; k < RANKED_BLOCKS; k++)
           if (!taken[k] && (best == RANKED_BLOCKS || merge_first(deadline_of[k], age_of[k], deadline_of[best], age_of[best], now)))
