@@ -92,7 +92,10 @@ Resets
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and may be asserted
 asynchronously. Each is synchronized inside the block, and either may be
-asserted alone while the other domain keeps running.
+asserted alone while the other domain keeps running. Each reset input must
+stay low for at least 5 cycles of its clock. A reset takes effect at the
+fourth rising edge of its clock after the input falls, and until then the
+ports work as before.
 
 The fabric's side of the AXI port must be reset with ``rst_core_n``, asserted
 and released together with it. AXI has no way to abandon a write address
@@ -267,11 +270,11 @@ clk_core:
      - the block's time in units of 16 cycles
    * - 0x08 to 0x0B
      - STRAY_B, STRAY_R, RESP_ERROR, TAG_ERROR
-     - RC
-     - saturating counters; any write clears
+     - WC
+     - saturating counters, cleared by any write. Reads do not clear them.
 
-Spill starts only after software has written BASE and set
-CONTROL.spill_enable.
+Software writes BASE before it sets CONTROL.spill_enable. The block does not
+check this, and spills from BASE 0 otherwise.
 
 Hand-off views
 ==============

@@ -33,7 +33,9 @@ Ports on clk_core and clk_cfg are sampled and driven on the rising edge.
      - 1
      - in
      -
-     - register port clock, 100 MHz, asynchronous to clk_core
+     - register port clock, 100 MHz, asynchronous to clk_core. It may stop
+       while no access is in flight (``cfg_req`` and ``cfg_ack`` low). The
+       core and its traffic run on.
    * - ``scan_clk``
      - 1
      - in
@@ -300,8 +302,12 @@ The queue's state decides whether a segment spills, in this order:
    CONTROL.spill_enable is set.
 3. Otherwise the segment stays on chip.
 
-``seg_in_pressure`` is registered once before admission uses it. A segment
-offered in a cycle where pressure changes may take either path. The order is
+A queue's spilled segments are the ones that the merge has not yet moved
+into the output registers.
+
+A segment's path follows ``seg_in_pressure`` and CONTROL.spill_enable as
+sampled at the first rising edge after its transfer or, while admission is
+stalled, at a later edge before the segment enters admission. The order is
 free, and order within the queue is kept either way.
 
 ``seg_in_deadline`` gives the time left before the segment should leave, in
@@ -316,8 +322,10 @@ Hold vector
 Bit ``q`` of ``seg_in_hold`` is high while pressure is low and queue ``q``
 still has spilled segments or an open block. While it is high the packet
 buffer must not offer segments of queue ``q``, so the queue drains through
-DRAM. The bit falls a few cycles after the queue's last spilled segment has
-left segment out, provided the queue has no open block. While pressure is high every bit is low.
+DRAM. The bit falls within 40 cycles after the merge has moved the queue's
+last spilled segment into the output registers (up to three segments deep),
+provided the queue has no open block. While pressure is high every bit is
+low.
 
 The vector comes from a register and lags the queue state and
 ``seg_in_pressure`` by up to three cycles. A segment of a held queue that is
@@ -369,7 +377,9 @@ of one ID arrive in order, and ``axi_rlast`` ends a burst.
 
 The block never has a write and a read outstanding to one address. A slot is
 read only after every B of its block has returned, and it is written again
-only after its block has been delivered, which is after the read's last beat.
+only after the merge has read the block's last segment from the landing
+buffer, which is after the read's last beat. STATUS slots counts the slot
+until then.
 
 ``axi_bready`` and ``axi_rready`` are low in reset and may fall at any time
 after it. ``axi_rready`` falls while the landing buffer's free write entries
@@ -383,10 +393,13 @@ Responses that do not fit are handled without stopping the block:
 
    * - Case
      - Outcome
-   * - B with no write outstanding
-     - accepted, dropped, STRAY_B counts 1
+   * - B with no write outstanding (a write is outstanding from the
+       handshakes of both its AW and its W until its B)
+     - accepted, dropped, STRAY_B counts 1, and RESP_ERROR counts 1 when
+       BRESP is not OKAY
    * - R beat whose ARID has no read outstanding
-     - accepted, dropped, STRAY_R counts 1
+     - accepted, dropped, STRAY_R counts 1, and RESP_ERROR counts 1 when
+       RRESP is not OKAY
    * - BRESP other than OKAY
      - RESP_ERROR counts 1, the write counts as done
    * - RRESP other than OKAY
@@ -463,30 +476,31 @@ read-only register is ignored.
      - [15:0] the block's time, in units of 16 cycles, 0 after a core reset
    * - 0x08
      - STRAY_B
-     - RC
+     - WC
      - 0
      - [15:0] B responses with nothing outstanding
    * - 0x09
      - STRAY_R
-     - RC
+     - WC
      - 0
      - [15:0] R beats with no read outstanding for their ID
    * - 0x0A
      - RESP_ERROR
-     - RC
+     - WC
      - 0
      - [15:0] BRESP and RRESP values other than OKAY
    * - 0x0B
      - TAG_ERROR
-     - RC
+     - WC
      - 0
      - [15:0] delivered blocks whose tag entry did not match
 
 The four counters saturate at 0xFFFF, and any write to a counter clears it.
+Reads do not clear them.
 A B error and an R error in one cycle add 2 to RESP_ERROR.
 
-Spill starts only after software has written BASE and set
-CONTROL.spill_enable. Clearing spill_enable stops queues without spilled data
+Software writes BASE before it sets CONTROL.spill_enable. The block does not
+check this, and spills from BASE 0 otherwise. Clearing spill_enable stops queues without spilled data
 from starting to spill. Queues that have spilled data go on spilling until
 they are drained. BASE can be changed only while STATUS.idle is 1, so the
 blocks in DRAM are always read from where they were written.
@@ -502,9 +516,12 @@ Resets
 ======
 
 The two reset inputs are asserted asynchronously and released into a
-synchronizer in their own domain. Internally each reset ends at the ninth or
-tenth rising edge of its clock after the input rises. A reset of one domain
-leaves the other running.
+synchronizer in their own domain. Each reset input must stay low for at
+least 5 cycles of its clock. A reset takes effect at the fourth rising edge
+of its clock after the input falls, and until then the ports work as before.
+Internally each reset ends at the ninth or tenth rising edge of its clock
+after the input rises. A reset of one domain leaves the other running.
+"During the reset" below means from the edge where it takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +574,9 @@ with the outcome a testbench may check.
        second spills into it.
    * - An arrival and a departure of one queue in one cycle
      - The departure waits for a cycle with no arrival in its bank. Both
-       updates apply, in the order admission takes them. Arrivals are not
-       slowed while the 4-entry departure FIFO has room.
+       updates apply, in the order admission takes them. Arrivals of the
+       bank wait for a cycle once a departure has been queued for 32 cycles,
+       and all arrivals wait while the 4-entry departure FIFO is full.
    * - A sweep visit and an arrival on one row
      - The arrival wins and the sweep visits later. Forwarding keeps both
        updates, so a block that the sweep closes is not written again.

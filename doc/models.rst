@@ -205,8 +205,10 @@ this section says so.
   whether an arrival or a departure took the bank. When it reaches its limit, arrivals wait for one
   cycle, and the forced idle cycles give priority to the sweep and to the departure head in turn. This
   replaces the first form of the rule (see the counterexample below). The RTL gives every forced cycle
-  to the sweep. Departures still get the bank's other free cycles, and a full departure FIFO holds
-  arrivals back, so they cannot starve either.
+  to the sweep. It has a rule of its own for departures instead, which the model does not have: once
+  the departure head has waited 32 cycles, arrivals of its bank wait for one cycle. Without it a bank
+  with an arrival in every cycle never gives the head a cycle, because the FIFO fills only when
+  departures come faster than that.
 
 Results
 -------

@@ -144,11 +144,16 @@ is full, or while no slot is free when it must open a block. An on-chip
 segment waits while the on-chip register is full.
 
 Delivered blocks come back from the merge as departure events (queue,
-segment count) through a 4-entry FIFO. Departures and sweep visits take only
-cycles with no arrival in their bank, and an arrival waits only while that
-FIFO is full. When an arrival and a departure of one queue fall in one
-cycle, the departure waits for a free cycle of its bank, and both updates
-are applied in the order the loop takes them.
+segment count) through a 4-entry FIFO, which stamps each event with the
+cycle it entered. Departures and sweep visits take cycles with no arrival in
+their bank. A bank that takes an arrival every cycle would never free one,
+so once the head event has waited 32 cycles, arrivals of its bank wait for a
+cycle and the departure takes it. All arrivals wait while the FIFO is full.
+When an arrival and a departure of one queue fall in one cycle, the
+departure waits for a free cycle of its bank, and both updates are applied
+in the order the loop takes them. A departure therefore reaches its row at
+most about 36 cycles after the merge reports it, and the hold bit of its
+queue falls 4 cycles later.
 
 The sweep walks the 256 rows in queue order, one row per visit, and uses the
 idle cycles of each bank. To keep a stream of arrivals from starving it,
@@ -194,8 +199,9 @@ written to ``{base[39:20], s[8:0], i[4:0], 6'b0}``. For example, with base
 0x80_0000_28C0. Slots come from a 512-bit free map with a find-first-free
 encoder and go back to it when the schedule group releases them.
 
-Nothing spills until software has written the base and set the spill enable
-bit, which resets to 0. Clearing spill enable only stops queues with no
+The spill enable bit resets to 0. Software writes BASE before it sets
+CONTROL.spill_enable. The block does not check this, and spills from BASE 0
+otherwise. Clearing spill enable only stops queues with no
 spilled occupancy and no open block from starting to spill. Queues that have
 spilled data go on spilling until drained. Writes to the base registers are
 ignored while any slot is allocated, and STATUS.idle shows when none is
@@ -209,7 +215,10 @@ entry for a close on fill and as a marker-only entry for a sweep close. It
 enters the AXI write engine's in-order tracking queue only after every
 earlier write has been issued (AW and W accepted). All writes use one AXI
 ID, so B responses return in order, and the block commits when its marker
-reaches the head, after every earlier B (review S2). Commits leave the spill
+reaches the head, after every earlier B (review S2). A write counts as
+outstanding only from the later of its AW and W handshakes at the pins, so
+a B that arrives while either still waits there is stray and commits
+nothing. Commits leave the spill
 group in commit order, which is also per-queue sequence order.
 
 Staging
@@ -252,7 +261,9 @@ starts at 0 after reset, and stores ``now + min(seg_in_deadline, 32767)``
 modulo 2^16. A stored deadline is thus less than half the range ahead,
 32,767 units or 559 us. For example, at ``now`` = 65,000 a segment with
 1,000 units left is stored as 464. A block's deadline is the earliest of its
-segments' deadlines.
+segments' deadlines. Once the open block's deadline has passed, it is kept,
+because against a later arrival's deadline the gap can exceed half the
+range and the compare would take the later one.
 
 A wrap-around compare is only an order while all values lie within half the
 range of each other. A deadline ``d`` is overdue when ``(now - d)`` modulo
@@ -272,8 +283,12 @@ updated at insertion by comparing the new deadline with all entries, so the
 pick itself is one AND level per entry. An entry is eligible only if no
 older entry of its queue is present. Overdue entries win first. When no
 eligible entry wins outright, the oldest eligible entry is picked, so the
-window always makes progress. A pick needs a free tracker and a free landing
-slot, and clears its row and column in the same cycle.
+window always makes progress. The winner is offered to the trackers in
+every cycle, and a newer winner replaces it until a tracker takes it, so
+the pick is the best entry when a tracker and a landing slot are free. An
+entry that is offered but not yet taken still blocks the younger entries of
+its queue. A pick needs a free tracker and a free landing slot, and clears
+its row and column in the same cycle.
 
 Trackers
 --------
@@ -285,8 +300,8 @@ tracker and its ARID are free again at the block's last beat, so a tracker
 turns around in about 505 ns and does not wait for the merge (review R4).
 
 An R beat whose ARID has no outstanding read and a B with no outstanding
-write are accepted, dropped and counted. Error responses are counted and the
-data is used. Errors never stop the block.
+write are accepted, dropped and counted. Error responses are counted, stray
+or not, and the data is used. Errors never stop the block.
 
 Landing buffer
 --------------
@@ -319,7 +334,10 @@ count as the on-chip path. The last rule keeps a block behind on-chip
 segments of its queue that were admitted before the spill began (review R3).
 
 Among deliverable blocks the overdue ones go first, then the earliest
-deadline. When both the on-chip path and the landing buffer have data, the
+deadline. The next block is chosen while the head block is read, and until
+it becomes the head it gives way to any deliverable block that ranks ahead
+of it, so a block that lands or turns overdue during a stall of segment out
+still goes first. When both the on-chip path and the landing buffer have data, the
 merge alternates segment by segment, and it gives the landing buffer every
 cycle once its head block is overdue. It delivers one segment per cycle
 (480 Gb/s) with the landing read pipelined across block boundaries, and two
@@ -853,15 +871,14 @@ first covers blocks of two queues through close (on fill and by the sweep),
 commit, window, trackers, landing slots with their predecessor links, and the
 merge with the on-chip path, with R out of order. The second covers the
 admission pipeline cycle by cycle with both banks, forwarding, departure
-events, the sweep and the clear pass. No model result is recorded yet. What
-each model finds, what it leaves out and what its writer had to decide will
-be added here, and each counterexample becomes a bench test.
+events, the sweep and the clear pass. The document Protocol models gives
+what each model covers, what it leaves out and its results.
 
 A Python reference model comes next, then the RTL and a self-checking
 testbench with an AXI DRAM model whose block round trip (AR to last beat) is
-500 ns, with out-of-order and interleaved R. The reference model and the
-testbench are still being written, and none of the bench runs has been made.
-The workload run prints these figures, which the sign-off limits hold:
+500 ns, with out-of-order and interleaved R. The document Verification
+describes the bench runs, their checks and results. The workload run prints
+these figures, which the sign-off limits hold:
 
 .. list-table::
    :header-rows: 1
