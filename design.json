@@ -77,14 +77,14 @@
       "+test=workload +seed=1",
       "+test=reset_core,scan_hold +seed=2",
       "+test=reset_cfg +seed=3",
-      "+test=registers +seed=4",
-      "+test=sweep +seed=5",
-      "+test=order_stall,landing_overdue +seed=6",
+      "+test=registers,cfg_replay,stray_error +seed=4",
+      "+test=sweep,deadline_overdue +seed=5",
+      "+test=order_stall,landing_overdue,merge_repick +seed=6",
       "+test=deadline_wrap +seed=7",
-      "+test=one_queue +seed=8",
-      "+test=commits +seed=9",
+      "+test=one_queue,window_free +seed=8",
+      "+test=commits,stray_b_early +seed=9",
       "+test=flags +seed=10",
-      "+test=sweep_starve +seed=11",
+      "+test=sweep_starve,depart_starve +seed=11",
       "+test=random +seed=12"
     ]
   },

@@ -322,7 +322,7 @@ Hold vector
 Bit ``q`` of ``seg_in_hold`` is high while pressure is low and queue ``q``
 still has spilled segments or an open block. While it is high the packet
 buffer must not offer segments of queue ``q``, so the queue drains through
-DRAM. The bit falls within 40 cycles after the merge has moved the queue's
+DRAM. The bit falls within 48 cycles after the merge has moved the queue's
 last spilled segment into the output registers (up to three segments deep),
 provided the queue has no open block. While pressure is high every bit is
 low.

@@ -151,9 +151,10 @@ so once the head event has waited 32 cycles, arrivals of its bank wait for a
 cycle and the departure takes it. All arrivals wait while the FIFO is full.
 When an arrival and a departure of one queue fall in one cycle, the
 departure waits for a free cycle of its bank, and both updates are applied
-in the order the loop takes them. A departure therefore reaches its row at
-most about 36 cycles after the merge reports it, and the hold bit of its
-queue falls 4 cycles later.
+in the order the loop takes them. A departure thus reaches its row about 35
+cycles after the merge reports it, a few more when other departures are
+queued ahead of it, and the queue's hold bit falls within the 48 cycles that
+the interface gives.
 
 The sweep walks the 256 rows in queue order, one row per visit, and uses the
 idle cycles of each bank. To keep a stream of arrivals from starving it,

@@ -25,10 +25,13 @@ for 16 cycles, a queue whose spilled segments have not all been read back
 from DRAM must have its bit of ``seg_in_hold`` set. The register host runs the four-phase handshake
 on clk_cfg.
 
-Sign-off accepts at most twelve runs. Two of them therefore go on with a
-second test once the first has drained: reset_core with scan_hold, and
-order_stall with landing_overdue. Every test starts with a core reset, and
-each can also be run alone (``+test=scan_hold``, ``+test=landing_overdue``).
+Sign-off accepts at most twelve runs. Seven of them therefore go on with
+further tests once the first has drained: reset_core with scan_hold,
+registers with cfg_replay and stray_error, sweep with deadline_overdue,
+order_stall with landing_overdue and merge_repick, one_queue with
+window_free, commits with stray_b_early, and sweep_starve with
+depart_starve. Every test starts with a core reset, and each can also be
+run alone (``+test=scan_hold``, ``+test=window_free``).
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +56,21 @@ each can also be run alone (``+test=scan_hold``, ``+test=landing_overdue``).
        each tracker ID 0 to 7 while that ID has no read outstanding (IDs 0
        to 3 in traffic, 4 to 7 idle), and eight stray R beats on the ID of
        an AR that waits for ``axi_arready``
+   * - cfg_replay (registers run)
+     - a core reset of 7 or 30 cycles from the edge where the host sees the
+       acknowledge of a CONTROL or HORIZON write, with the request held 0
+       or 3 cycles longer. The write must not be applied again after the
+       reset
+   * - stray_error (registers run)
+     - three stray B and four stray R beats, all SLVERR. RESP_ERROR must
+       count all seven
    * - sweep
      - closes by horizon, by deadline and with pressure low, and a sweep
        visit racing an arrival of the same row
+   * - deadline_overdue (sweep run)
+     - a segment with deadline 32,767 joins an open block 1 to 10 cycles
+       after the block's deadline has passed. The block must close at the
+       next sweep visit (within 512 cycles)
    * - order_stall
      - on-chip segments held by a stopped segment out, which must leave on
        consecutive cycles once it runs again, an on-chip segment ahead of
@@ -64,6 +79,9 @@ each can also be run alone (``+test=scan_hold``, ``+test=landing_overdue``).
    * - landing_overdue (order_stall run)
      - the merge's choice between queues when every free landing slot still
        holds a deadline that has passed
+   * - merge_repick (order_stall run)
+     - with segment out stopped, two far blocks land and then a near one,
+       which turns overdue. It must leave right after the head block
    * - deadline_wrap
      - segment out stopped for 535,000 cycles, more than half the deadline
        range, with deadlines over the whole range
@@ -71,16 +89,29 @@ each can also be run alone (``+test=scan_hold``, ``+test=landing_overdue``).
      - one queue with more blocks than landing slots, and beat-by-beat
        interleaved R against a continuous merge, then the admission rate
        (one queue on chip, two queues in turn, one queue spilling)
+   * - window_free (one_queue run)
+     - every tracker waits for withheld beats while a far block and then a
+       near block commit. The first tracker to free must fetch the near
+       block, which is overdue by then
    * - commits
      - 64 blocks filling together, 64 sweep closes in a row, a close with
        awready low for 100 cycles, every slot in use, B in the cycle after
        its W around a sweep marker
+   * - stray_b_early (commits run)
+     - a B that arrives while the only write waits at the pins, with AW and
+       W both held or only AW held. It must count as stray, and the block
+       must be read only after its own B, which comes 3,000 cycles later
+       (SLVERR in the second form)
    * - flags
      - lossless flag mixing, the hold vector, all 256 queues held at once,
        spill enable cleared and base writes ignored while slots are allocated
    * - sweep_starve
      - a partial block in bank 0 under continuous bank 0 arrivals, then
        with every free bank 0 cycle taken by a departure
+   * - depart_starve (sweep_starve run)
+     - a drained queue in bank 0 while another bank 0 queue arrives in
+       every cycle. Its ``seg_in_hold`` bit must fall within 48 cycles of
+       its last segment leaving segment out
    * - random
      - all of the above at random, including segments of held queues
 
@@ -173,8 +204,9 @@ Admission rate
 After its own traffic, the one_queue run resets the block and offers a
 segment in every cycle for 1,500 cycles, with segment out and AXI always
 ready. On the on-chip path ``seg_in_ready`` may fall only while the
-departure FIFO is full, and for one cycle after 128 cycles in which arrivals
-kept the sweep out of its bank. With one queue, refusals must therefore be
+departure FIFO is full, for a cycle once a departure has waited 32 cycles,
+and for one cycle after 128 cycles in which arrivals kept the sweep out of
+its bank. This phase has no departures. With one queue, refusals must therefore be
 at least 128 cycles apart, and with queues 6 and 7 in turn (one in each
 bank) there must be none. Spilled segments pass staging at one in two
 cycles, so one spilling queue must reach the spill_pct limit of 49.5 per

@@ -612,6 +612,7 @@ module sbm_tb;
 
   bit     host_abort = 0;
   bit     host_now = 0;
+  int unsigned host_ack_hold = 0;
   longint release_cfg_cycle = 0;
   bit     host_saw_ack = 0;
   longint host_ack_cycle = 0;
@@ -661,7 +662,8 @@ module sbm_tb;
 
   // One four-phase access at a time. An access is not done when the host is
   // reset part way through. A request marked now is raised at once instead
-  // of after the next edge.
+  // of after the next edge. The request is dropped host_ack_hold clk_cfg
+  // cycles after the acknowledge is seen.
   initial forever begin
     bit          write;
     logic [7:0]  address;
@@ -710,6 +712,7 @@ module sbm_tb;
         host_saw_ack = 1;
         host_ack_cycle = cycle;
         reply_data = cfg_rdata;
+        repeat (host_ack_hold) cfg_tick();
         cfg_req = 0;
         start = cycle;
         waited = 0;
@@ -2427,8 +2430,8 @@ module sbm_tb;
   // take the empty slots. The landing buffer's overdue scan visits one slot
   // per cycle, so picks 64 cycles apart meet it at every phase against the
   // slot they take. None of the 16 is overdue, and the later a block commits,
-  // the earlier its deadline. Once segment out runs, the first two blocks
-  // (chosen while each was the only one landed) leave first and the other 14
+  // the earlier its deadline. Once segment out runs, the first block (at the
+  // head since it was the only one landed) leaves first and the other 15
   // must follow the merge order rule. The two rounds start 8 cycles apart
   // against the time counter.
   localparam int RANKED_BLOCKS = LAND_SLOTS;
@@ -2532,6 +2535,386 @@ module sbm_tb;
     check_counters(0, 0, 0);
   endtask
 
+  // cfg_replay. The core is reset from the clk_cfg edge where the host sees
+  // the acknowledge of a write, and its reset ends while the host may still
+  // hold the request. The write completed before the reset, so CONTROL and
+  // HORIZON must read their reset values once the clear pass is done.
+  task automatic check_write_over_reset(input logic [7:0] address, input logic [31:0] data, input int unsigned hold,
+                                        input int unsigned reset_cycles, input string what);
+    logic [31:0] value;
+    bit done;
+
+    host_ack_hold = hold;
+    fork
+      cfg_access(1, address, data, value, done);
+      begin
+        @(posedge cfg_ack);
+        rst_core_n = 0;
+        repeat (reset_cycles) @(posedge clk_core);
+        #0.1;
+        rst_core_n = 1;
+      end
+    join
+    host_ack_hold = 0;
+    if (!done) fail($sformatf("cfg_replay %s: write of %h to %h not acknowledged", what, data, address));
+
+    wait_status_ready(2000);
+    reg_read(REG_CONTROL, value);
+    if (value !== 0)
+      fail($sformatf("cfg_replay %s: CONTROL reads %h after a %0d-cycle core reset from the write's acknowledge, expected the reset value 0",
+                     what, value, reset_cycles));
+    reg_read(REG_HORIZON, value);
+    if (value !== HORIZON_RESET)
+      fail($sformatf("cfg_replay %s: HORIZON reads %h after a %0d-cycle core reset from the write's acknowledge, expected the reset value %h",
+                     what, value, reset_cycles, HORIZON_RESET));
+  endtask
+
+  task automatic test_cfg_replay();
+    start_up();
+    check_write_over_reset(REG_CONTROL, 32'h1, 0, 7, "CONTROL write");
+    check_write_over_reset(REG_HORIZON, 32'h0100, 0, 7, "HORIZON write");
+    check_write_over_reset(REG_CONTROL, 32'h1, 3, 30, "CONTROL write held 3 cycles");
+
+    // traffic after the resets
+    send_rounds(0, 4, 0, 4000, 2);
+    wait_sent(200);
+    wait_drained(1000, "cfg_replay");
+    check_counters(0, 0, 0);
+  endtask
+
+  // stray_error. Stray B responses and stray R beats on IDs that no tracker
+  // uses, all SLVERR, with no traffic.
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  task automatic test_stray_error();
+    int unsigned stray_b = 3;
+    int unsigned sent_b;
+    int unsigned sent_r;
+    logic [31:0] value;
+    longint start;
+
+    start_up();
+    sent_b = u_dram.stray_b_sent;
+    sent_r = u_dram.stray_r_sent;
+    u_dram.stray_b_resp = SLVERR;
+    u_dram.stray_r_resp = SLVERR;
+    u_dram.stray_b_now = stray_b;
+    for (int id = TRACKERS + 1; id <= TRACKERS + 4; id++) u_dram.stray_r_now.push_back(id);
+    start = cycle;
+    while ((u_dram.stray_b_now > 0 || u_dram.stray_r_now.size() > 0) && cycle < start + 200) @(posedge clk_core);
+    wait_cycles(20);
+    if (u_dram.stray_b_sent - sent_b != stray_b || u_dram.stray_r_sent - sent_r != 4)
+      fail($sformatf("bench: stray_error sent %0d stray B and %0d stray R beats", u_dram.stray_b_sent - sent_b, u_dram.stray_r_sent - sent_r));
+
+    reg_read(REG_STRAY_B, value);
+    if (value[15:0] !== stray_b) fail($sformatf("stray_error: STRAY_B reads %0d after %0d stray B responses", value[15:0], stray_b));
+    reg_read(REG_STRAY_R, value);
+    if (value[15:0] !== 4) fail($sformatf("stray_error: STRAY_R reads %0d after 4 stray R beats", value[15:0]));
+    reg_read(REG_RESP_ERROR, value);
+    if (value[15:0] !== stray_b + 4)
+      fail($sformatf("stray_error: RESP_ERROR reads %0d after %0d stray B and 4 stray R responses, all SLVERR, expected %0d",
+                     value[15:0], stray_b, stray_b + 4));
+    u_dram.stray_b_resp = 2'b00;
+    u_dram.stray_r_resp = 2'b00;
+
+    // traffic after the strays
+    send_rounds(0, 4, 0, 4000, 2);
+    wait_sent(200);
+    wait_drained(1000, "stray_error");
+  endtask
+
+  // stray_b_early. The one write of queue 29 waits at the pins when a B
+  // arrives. That B is stray, and the write's own B comes 3,000 cycles after
+  // the write is taken. The block may be read only after that B. In form 0
+  // AW and W both wait, and in form 1 W is taken first, AW waits and the real
+  // B carries SLVERR.
+  task automatic check_early_b(input int unsigned form);
+    int unsigned reads;
+    int unsigned answered;
+    int unsigned found;
+    longint read_cycle;
+    longint start;
+    logic [31:0] value;
+
+    reads = u_dram.read_queues.size();
+    answered = u_dram.b_done;
+    u_dram.aw_stop = 1;
+    u_dram.w_stop = form == 0;
+    u_dram.b_error_every = form;
+    send(29, 1, 4000);
+    wait_sent(200);
+    start = cycle;
+    while (!(axi_awvalid && (form == 0 ? axi_wvalid : u_dram.w_fifo.size() == 1)) && cycle < start + 200) @(posedge clk_core);
+    if (!axi_awvalid) begin
+      fail($sformatf("bench: stray_b_early form %0d, the write of queue 29 never reached the pins", form));
+      return;
+    end
+
+    wait_cycles(3);
+    u_dram.stray_b_now = 1;
+    start = cycle;
+    while ((u_dram.stray_b_now > 0 || axi_bvalid) && cycle < start + 100) @(posedge clk_core);
+    if (axi_awvalid !== 1'b1)
+      fail($sformatf("bench: stray_b_early form %0d, the write of queue 29 left the pins before the stray B", form));
+    wait_cycles(20);
+    u_dram.aw_stop = 0;
+    u_dram.w_stop = 0;
+
+    start = cycle;
+    while (u_dram.b_done == answered && cycle < start + 4000) @(posedge clk_core);
+    if (u_dram.b_done == answered) fail($sformatf("bench: stray_b_early form %0d, the B of queue 29's write never came", form));
+    while (u_dram.read_queues.size() == reads && cycle < start + 6000) @(posedge clk_core);
+    found = 0;
+    for (int i = reads; i < u_dram.read_queues.size(); i++)
+      if (u_dram.read_queues[i] == 29 && found == 0) begin
+        found = 1;
+        read_cycle = u_dram.read_cycles[i];
+      end
+    if (found == 0)
+      fail($sformatf("stray_b_early form %0d: block of queue 29 never read", form));
+    else if (read_cycle <= u_dram.b_cycle)
+      fail($sformatf("stray_b_early form %0d: block of queue 29 read at cycle %0d, %0d cycles before the B of its only write",
+                     form, read_cycle, u_dram.b_cycle - read_cycle));
+    wait_drained(3000, $sformatf("stray_b_early form %0d", form));
+
+    reg_read(REG_STRAY_B, value);
+    if (value[15:0] !== 1)
+      fail($sformatf("stray_b_early form %0d: STRAY_B reads %0d after one B that came while the write waited at the pins, expected 1",
+                     form, value[15:0]));
+    reg_read(REG_RESP_ERROR, value);
+    if (value[15:0] !== form)
+      fail($sformatf("stray_b_early form %0d: RESP_ERROR reads %0d, expected %0d", form, value[15:0], form));
+    reg_write(REG_STRAY_B, 0);
+    reg_write(REG_RESP_ERROR, 0);
+    u_dram.b_error_every = 0;
+  endtask
+
+  task automatic test_stray_b_early();
+    start_up();
+    enable_spill(REGION_A);
+    reg_write(REG_HORIZON, 32'hFFFF);
+    pressure_mode = PRESSURE_HIGH;
+    u_dram.b_delay_min = 3000;
+    u_dram.b_delay_max = 3000;
+    wait_cycles(20);
+    check_early_b(0);
+    check_early_b(1);
+    u_dram.b_delay_min = 4;
+    u_dram.b_delay_max = 16;
+    drain(5000);
+    check_counters(0, 0, 0);
+  endtask
+
+  // depart_starve. Queue 16 spills five segments and is held once pressure
+  // falls. As soon as its block is read, the source offers a segment of
+  // another even queue in every cycle, all on chip in bank 0. The hold bit must
+  // fall within 48 cycles of the merge moving the queue's last segment into
+  // the output registers. That move comes no later than the segment's
+  // transfer, so the bench counts from the transfer.
+  localparam int HOLD_FALL_LIMIT = 48;
+
+  task automatic test_depart_starve();
+    int unsigned accepted;
+    longint drained;
+    longint start;
+
+    start_up();
+    enable_spill(REGION_A);
+    pressure_mode = PRESSURE_HIGH;
+    wait_cycles(20);
+    send(16, 1, 4000, 5);
+    wait_sent(200);
+    wait_cycles(20);
+    pressure_mode = PRESSURE_LOW;
+    start = cycle;
+    while (!seg_in_hold[16] && cycle < start + 100) @(posedge clk_core);
+    if (!seg_in_hold[16]) fail("depart_starve: seg_in_hold[16] low after pressure fell with queue 16 spilled");
+    while (u_dram.queue_reads[16] == 0 && cycle < start + 2000) @(posedge clk_core);
+    if (u_dram.queue_reads[16] == 0) fail("depart_starve: block of queue 16 not read after pressure fell");
+
+    accepted = accepted_count;
+    source_on = 1;
+    source_rate = 100;
+    queue_low = 0;
+    queue_high = QUEUES - 2;
+    queue_step = 2;
+    queue_random = 0;
+    queue_next = 0;
+    lossless_pct = 0;
+    honour_hold = 1;
+    sink_ready_pct = 100;
+    while (pending[16].size() > 0 && cycle < start + 4000) @(posedge clk_core);
+    if (pending[16].size() > 0) begin
+      fail($sformatf("depart_starve: %0d segments of queue 16 still inside after %0d cycles", pending[16].size(), cycle - start));
+    end else begin
+      drained = last_out_cycle[16];
+      while (seg_in_hold[16] && cycle < drained + HOLD_FALL_LIMIT) @(posedge clk_core);
+      if (seg_in_hold[16])
+        fail($sformatf("depart_starve: seg_in_hold[16] still high %0d cycles after the queue's last segment left segment out, %0d segments of bank 0 accepted since the stream began",
+                       cycle - drained, accepted_count - accepted));
+      else
+        $display("depart_starve: seg_in_hold[16] fell %0d cycles after the queue's last segment left segment out, %0d segments of bank 0 accepted since the stream began",
+                 cycle - drained, accepted_count - accepted);
+    end
+
+    source_on = 0;
+    queue_step = 1;
+    drain(10000);
+    check_counters(0, 0, 0);
+  endtask
+
+  // window_free. Every tracker waits for beats that the DRAM withholds. A
+  // block of queue 10 with a far deadline commits, then one of queue 11 with a
+  // near deadline, which turns overdue. When tracker 0 gets its beats, the
+  // free tracker must take queue 11.
+  task automatic test_window_free();
+    int unsigned reads;
+    longint start;
+
+    start_up();
+    enable_spill(REGION_A);
+    reg_write(REG_HORIZON, 0);
+    pressure_mode = PRESSURE_HIGH;
+    u_dram.r_withhold = '1;
+    wait_cycles(20);
+    send_rounds(100, TRACKERS, 1, 0, 1);
+    wait_sent(500);
+    start = cycle;
+    while (u_dram.reads_active < TRACKERS && cycle < start + 2000) @(posedge clk_core);
+    if (u_dram.reads_active < TRACKERS)
+      fail($sformatf("bench: window_free, %0d of %0d trackers busy", u_dram.reads_active, TRACKERS));
+
+    send(10, 1, 30000, BLOCK_SEGS);
+    wait_sent(500);
+    wait_cycles(300);
+    send(11, 1, 60, BLOCK_SEGS);
+    wait_sent(500);
+    wait_cycles(3000);
+    reads = u_dram.read_queues.size();
+    if (reads != TRACKERS) fail($sformatf("bench: window_free, %0d blocks read with every tracker busy", reads));
+
+    u_dram.r_withhold[0] = 0;
+    start = cycle;
+    while (u_dram.read_queues.size() == reads && cycle < start + 2000) @(posedge clk_core);
+    if (u_dram.read_queues.size() == reads)
+      fail("window_free: no block read after tracker 0 freed");
+    else if (u_dram.read_queues[reads] != 11)
+      fail($sformatf("window_free: block of queue %0d read first once tracker 0 freed, expected the overdue block of queue 11",
+                     u_dram.read_queues[reads]));
+
+    u_dram.r_withhold = '0;
+    drain(10000);
+    check_counters(0, 0, 0);
+  endtask
+
+  // deadline_overdue. A one-segment block with a deadline of 4 units turns
+  // overdue, and a few cycles later a segment with the farthest deadline joins
+  // it. The block keeps its overdue deadline, so the next sweep visit closes
+  // it. A try where the sweep closed the block first shows as a second block
+  // in DRAM and proves nothing.
+  localparam int OVERDUE_TRIES = 4;
+  localparam int OVERDUE_CLOSE_LIMIT = 512;
+
+  // The internal reset ends at the ninth edge from the one that first sees
+  // rst_core_n high, and the time counter steps 16 edges later. A segment
+  // queued for the source at a falling edge is taken at the pins two rising
+  // edges on.
+  localparam int TIME_EDGE = 8;
+  localparam int SEND_LEAD = 2;
+
+  // edge at which the time counter reaches unit
+  function automatic longint unit_edge(longint unit);
+    return core_release_cycle + TIME_EDGE + 16 * unit;
+  endfunction
+
+  task automatic test_deadline_overdue();
+    int unsigned queue;
+    int unsigned joined;
+    int unsigned writes;
+    longint unit;
+    longint joined_cycle;
+    longint start;
+
+    start_up();
+    enable_spill(REGION_A);
+    reg_write(REG_HORIZON, 0);
+    pressure_mode = PRESSURE_HIGH;
+    wait_cycles(20);
+    joined = 0;
+    for (int t = 0; t < OVERDUE_TRIES; t++) begin
+      queue = 60 + t;
+      unit = (cycle - core_release_cycle - TIME_EDGE) / 16 + 1;
+      while (cycle < unit_edge(unit) + 8 - SEND_LEAD) @(negedge clk_core);
+      send(queue, 1, 4);
+      wait_sent(100);
+
+      // the block's deadline is unit + 4, overdue from unit + 5
+      while (cycle < unit_edge(unit + 5) + 1 + 3 * t - SEND_LEAD) @(negedge clk_core);
+      writes = u_dram.writes_done;
+      send(queue, 1, 32767);
+      wait_sent(100);
+      start = cycle;
+      while (u_dram.writes_done == writes && cycle < start + 100) @(posedge clk_core);
+      joined_cycle = cycle;
+      if (u_dram.queue_blocks[queue] != 1) begin
+        $display("deadline_overdue: try %0d, block of queue %0d closed by the sweep before the second segment", t, queue);
+        continue;
+      end
+      joined++;
+      while (u_dram.queue_reads[queue] == 0 && cycle < joined_cycle + OVERDUE_CLOSE_LIMIT) @(posedge clk_core);
+      if (u_dram.queue_reads[queue] == 0)
+        fail($sformatf("deadline_overdue: overdue block of queue %0d still open %0d cycles after a segment with deadline 32767 joined it %0d cycles late",
+                       queue, cycle - joined_cycle, 1 + 3 * t));
+      else
+        $display("deadline_overdue: try %0d, block of queue %0d read %0d cycles after the second segment", t, queue, cycle - joined_cycle);
+    end
+    if (joined == 0) fail("bench: deadline_overdue, the sweep closed every block before its second segment");
+    drain(10000);
+    check_counters(0, 0, 0);
+  endtask
+
+  // merge_repick. With segment out stopped, full blocks of queues 1 and 2 with
+  // far deadlines land, then one of queue 3 with a near deadline. Once it is
+  // overdue, segment out runs. Queue 1 is already at the head, and queue 3
+  // must follow it ahead of queue 2.
+  task automatic test_merge_repick();
+    int unsigned expected [3] = '{1, 3, 2};
+    int unsigned landed;
+    string order;
+    bit same;
+    longint start;
+
+    start_up();
+    landed = u_dram.reads_done;
+    enable_spill(REGION_A);
+    reg_write(REG_HORIZON, 0);
+    pressure_mode = PRESSURE_HIGH;
+    sink_stop = 1;
+    wait_cycles(20);
+    send(1, 1, 30000, BLOCK_SEGS);
+    send(2, 1, 30000, BLOCK_SEGS);
+    wait_sent(1000);
+    start = cycle;
+    while (u_dram.reads_done < landed + 2 && cycle < start + 3000) @(posedge clk_core);
+    send(3, 1, 40, BLOCK_SEGS);
+    wait_sent(1000);
+    while (u_dram.reads_done < landed + 3 && cycle < start + 6000) @(posedge clk_core);
+    if (u_dram.reads_done != landed + 3) fail($sformatf("bench: merge_repick, %0d of 3 blocks landed", u_dram.reads_done - landed));
+    wait_cycles(1500);
+
+    delivered_queues.delete();
+    last_delivered = -1;
+    sink_stop = 0;
+    wait_drained(3000, "merge_repick");
+    order = "";
+    for (int i = 0; i < delivered_queues.size(); i++) order = {order, $sformatf(" %0d", delivered_queues[i])};
+    same = delivered_queues.size() == 3;
+    for (int i = 0; same && i < 3; i++) same = delivered_queues[i] == expected[i];
+    if (!same) fail($sformatf("merge_repick: blocks left segment out as queues%s, expected 1 3 2", order));
+    drain(5000);
+    check_counters(0, 0, 0);
+  endtask
+
   // run selection, watchdog and verdict
   string  test_name = "workload";
   int     seed = 1;
@@ -2583,6 +2966,40 @@ module sbm_tb;
       "flags": test_flags();
       "sweep_starve": test_sweep_starve();
       "random": test_random();
+      "cfg_replay": test_cfg_replay();
+      "stray_error": test_stray_error();
+      "registers,cfg_replay,stray_error": begin
+        test_registers();
+        test_cfg_replay();
+        test_stray_error();
+      end
+      "stray_b_early": test_stray_b_early();
+      "commits,stray_b_early": begin
+        test_commits();
+        test_stray_b_early();
+      end
+      "depart_starve": test_depart_starve();
+      "sweep_starve,depart_starve": begin
+        test_sweep_starve();
+        test_depart_starve();
+      end
+      "window_free": test_window_free();
+      "one_queue,window_free": begin
+        test_one_queue();
+        test_queue_rate();
+        test_window_free();
+      end
+      "deadline_overdue": test_deadline_overdue();
+      "sweep,deadline_overdue": begin
+        test_sweep();
+        test_deadline_overdue();
+      end
+      "merge_repick": test_merge_repick();
+      "order_stall,landing_overdue,merge_repick": begin
+        test_order_stall();
+        test_landing_overdue();
+        test_merge_repick();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

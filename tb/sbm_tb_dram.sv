@@ -67,6 +67,13 @@ module sbm_tb_dram
   int unsigned aimed_hold_max = 40;
   bit          aimed_hold = 0;
 
+  // directed strays and withheld beats
+  int unsigned stray_b_now = 0;
+  logic [1:0]  stray_b_resp = OKAY;
+  int unsigned stray_r_now [$];
+  logic [1:0]  stray_r_resp = OKAY;
+  logic [IDS-1:0] r_withhold = '0;
+
   // results
   int unsigned writes_done = 0;
   int unsigned b_done = 0;
@@ -84,6 +91,8 @@ module sbm_tb_dram
   int unsigned reads_active = 0;
   int unsigned protocol_errors = 0;
   bit          beat_stray = 0;
+  bit          beat_on_demand = 0;
+  longint      b_cycle = 0;
   int unsigned queue_reads [QUEUES];
   int unsigned queue_blocks [QUEUES];
   int unsigned read_queues [$];
@@ -272,7 +281,7 @@ module sbm_tb_dram
   endfunction
 
   function automatic bit beat_due(int unsigned id);
-    return read_active[id] && now >= read_release[id] + beat_spacing * read_beat[id];
+    return read_active[id] && !r_withhold[id] && now >= read_release[id] + beat_spacing * read_beat[id];
   endfunction
 
   function automatic int choose_beat();
@@ -377,13 +386,25 @@ module sbm_tb_dram
         b_busy = 0;
         if (b_is_stray) begin
           stray_b_sent++;
-          stray_b_phase = 3;
+          if (stray_b_phase == 2) stray_b_phase = 3;
         end else begin
+          b_cycle = cycle;
           slot_unacked[b_slot[0]]--;
           void'(b_due.pop_front());
           void'(b_slot.pop_front());
           b_done++;
         end
+      end
+
+      // A stray B on demand goes out at once, whatever writes wait or are in
+      // flight, and the real B behind it waits.
+      if (stray_b_now > 0 && !b_busy) begin
+        b_busy = 1;
+        b_is_stray = 1;
+        $display("note: stray B with BRESP %0d at cycle %0d, %0d writes in flight", stray_b_resp, cycle, writes_in_flight());
+        bvalid <= 1;
+        bresp <= stray_b_resp;
+        stray_b_now--;
       end
       if (stray_b_phase == 1 && writes_in_flight() == 0 && !b_busy) begin
         b_busy = 1;
@@ -432,7 +453,11 @@ module sbm_tb_dram
       r_busy = rvalid;
       if (rvalid && rready) begin
         r_busy = 0;
-        if (beat_stray && aimed_phase == 3) begin
+        if (beat_stray && beat_on_demand) begin
+          stray_r_sent++;
+          stray_r_on_id[stray_r_now[0]]++;
+          void'(stray_r_now.pop_front());
+        end else if (beat_stray && aimed_phase == 3) begin
           aimed_r_sent++;
           aimed_timer = pick(aimed_hold_min, aimed_hold_max);
           aimed_phase = 4;
@@ -458,7 +483,18 @@ module sbm_tb_dram
         rlast <= 0;
         r_stray <= 0;
         beat_stray = 0;
-        if (stray_r_phase == 1 && !read_active[stray_r_id]) begin
+        beat_on_demand = 0;
+        if (stray_r_now.size() > 0 && !read_active[stray_r_now[0]]) begin
+          rvalid <= 1;
+          rid <= stray_r_now[0][TRACKER_BITS-1:0];
+          rdata <= {(SEG_BITS / 32){32'h3C3C_0000 + stray_r_now[0]}};
+          rresp <= stray_r_resp;
+          rlast <= 1;
+          r_stray <= 1;
+          $display("note: stray R beat with RRESP %0d on ID %0d at cycle %0d", stray_r_resp, stray_r_now[0], cycle);
+          beat_stray = 1;
+          beat_on_demand = 1;
+        end else if (stray_r_phase == 1 && !read_active[stray_r_id]) begin
           rvalid <= 1;
           rid <= stray_r_id[TRACKER_BITS-1:0];
           rdata <= {(SEG_BITS / 32){32'h5A5A_0000 + stray_r_id}};
