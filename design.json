@@ -79,7 +79,7 @@
       "+test=reset_cfg +seed=3",
       "+test=registers,cfg_replay,stray_error +seed=4",
       "+test=sweep,deadline_overdue +seed=5",
-      "+test=order_stall,landing_overdue,merge_repick +seed=6",
+      "+test=order_stall,landing_overdue,merge_repick,merge_age +seed=6",
       "+test=deadline_wrap +seed=7",
       "+test=one_queue,window_free +seed=8",
       "+test=commits,stray_b_early +seed=9",

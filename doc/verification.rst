@@ -28,8 +28,8 @@ on clk_cfg.
 Sign-off accepts at most twelve runs. Seven of them therefore go on with
 further tests once the first has drained: reset_core with scan_hold,
 registers with cfg_replay and stray_error, sweep with deadline_overdue,
-order_stall with landing_overdue and merge_repick, one_queue with
-window_free, commits with stray_b_early, and sweep_starve with
+order_stall with landing_overdue, merge_repick and merge_age, one_queue
+with window_free, commits with stray_b_early, and sweep_starve with
 depart_starve. Every test starts with a core reset, and each can also be
 run alone (``+test=scan_hold``, ``+test=window_free``).
 
@@ -82,6 +82,11 @@ run alone (``+test=scan_hold``, ``+test=window_free``).
    * - merge_repick (order_stall run)
      - with segment out stopped, two far blocks land and then a near one,
        which turns overdue. It must leave right after the head block
+   * - merge_age (order_stall run)
+     - with segment out stopped, a block lands behind the head and then a
+       younger one with an earlier deadline, and both turn overdue. The
+       older must leave first. Two rounds from reset, with segment out
+       restarted one cycle later in the second
    * - deadline_wrap
      - segment out stopped for 535,000 cycles, more than half the deadline
        range, with deadlines over the whole range
@@ -132,8 +137,8 @@ Results
 
 All twelve runs pass (``signoff run signoff/farsund_sbm.toml`` with ``--only
 lock,design,bench``, ``--only mutants`` and ``--only design,bench,coverage``).
-Together they simulate 1,004 us, of which deadline_wrap takes 572 us, in
-17.4 s of simulation. The bench check took 47 s, building included.
+Together they simulate 1,032 us, of which deadline_wrap takes 572 us, in
+18.5 s of simulation with the runs one after another.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +157,7 @@ Together they simulate 1,004 us, of which deadline_wrap takes 572 us, in
      - 269.8
    * - mutants caught, all logic
      - 26 of 30
-     - 29 of 30
+     - 28 of 30
    * - mutants caught, control logic
      - 14 of 20
      - 20 of 20
@@ -161,11 +166,13 @@ Together they simulate 1,004 us, of which deadline_wrap takes 572 us, in
      - 99.79%
    * - branch coverage
      - 90%
-     - 99.74%
+     - 99.50%
 
-The figures are from those three ``signoff run`` calls on the RTL of
-commit 3ecbf71 with the bench of commit 4fdeab7. One mutant survives, and
-no port can show it. It inverts the reset value of the pressure port stage,
+The figures are from ``signoff run`` with ``--only
+lock,design,bench,coverage`` and with ``--only mutants`` on the RTL of
+commit f4dcd00 with the present bench. The one branch not reached is the
+merge holding a departure event while admission's departure FIFO is full.
+Two mutants survive. The first inverts the reset value of the pressure port stage,
 so the stage reads 1 while the core is in reset. Admission's own pressure
 register, which is reset too, takes that 1 at the first edge after the
 reset and keeps it for one cycle. In that cycle CONTROL.spill_enable is
@@ -173,6 +180,18 @@ still 0 from the reset, no queue has spilled occupancy or an open block,
 and segment in is closed for the clear pass, so no spill decision, sweep
 close or bit of ``seg_in_hold`` depends on it. From the next cycle both
 registers follow ``seg_in_pressure``.
+
+The second holds at 0, in the merge's test of whether a candidate ranks
+ahead of the next block, the overdue mark of the next block as seen when
+the candidate is in landing slot 0 and not yet marked overdue. It changes
+the choice only while the overdue scan, which marks one slot per cycle,
+has marked the next block but not yet the candidate in slot 0, which lasts
+at most 16 cycles, and only if the head frees in that window. The choice
+it then makes (the older block first) is the one the rule gives once both
+are marked, so no fixed order can be expected at the ports. The
+merge_age test, written for this mutant, catches the wider fault in
+which any overdue candidate replaces an overdue next block, in exactly one
+of its two rounds at every restart offset tried, but not this one.
 
 Two mutants that survived the run before are now caught. The first ties
 the input of the core root mux's select inverter to 0, so in scan mode the

@@ -2915,6 +2915,98 @@ module sbm_tb;
     check_counters(0, 0, 0);
   endtask
 
+  // merge_age. With segment out stopped, full blocks of queues 1, 4 and 5 land
+  // in that order, queue 1 with a far deadline so that it takes the head and
+  // queue 5 with an earlier deadline than queue 4. Once both are overdue,
+  // segment out runs and queue 4, the older, must follow queue 1. The block
+  // after the head can be picked again on any edge until the head frees, so
+  // each round starts from reset and repeats the same steps on the same edges,
+  // and only the restart moves, one edge later in the second round.
+  localparam int AGE_ROUNDS = 2;
+  localparam int AGE_SEND_EDGE = 1200;
+  localparam int AGE_OLD_DEADLINE = 50;
+  localparam int AGE_YOUNG_DEADLINE = 25;
+
+  task automatic wait_landed(input int unsigned count, input string what);
+    longint start;
+    start = cycle;
+    while (u_dram.reads_done < count && cycle < start + 2000) @(posedge clk_core);
+    if (u_dram.reads_done < count) fail($sformatf("bench: %s, block not read back", what));
+  endtask
+
+  task automatic test_merge_age();
+    int unsigned expected [3] = '{1, 4, 5};
+    int unsigned round_trip;
+    int unsigned b_delay_min;
+    int unsigned b_delay_max;
+    int unsigned landed;
+    int unsigned deadline_old;
+    int unsigned deadline_young;
+    longint restart;
+    string order;
+    bit same;
+
+    round_trip = u_dram.round_trip;
+    b_delay_min = u_dram.b_delay_min;
+    b_delay_max = u_dram.b_delay_max;
+    for (int round = 0; round < AGE_ROUNDS; round++) begin
+      // A fixed B delay keeps the two rounds alike edge for edge.
+      pressure_mode = PRESSURE_HIGH;
+      sink_ready_pct = 100;
+      u_dram.round_trip = 120;
+      u_dram.b_delay_min = 8;
+      u_dram.b_delay_max = 8;
+      start_up();
+      sink_stop = 1;
+      enable_spill(REGION_A);
+      reg_write(REG_HORIZON, 0);
+      if (cycle >= core_release_cycle + AGE_SEND_EDGE)
+        fail($sformatf("bench: merge_age, start-up ran past edge %0d", AGE_SEND_EDGE));
+      while (cycle < core_release_cycle + AGE_SEND_EDGE) @(negedge clk_core);
+
+      // land oldest first
+      landed = u_dram.reads_done;
+      send(1, 1, 30000, BLOCK_SEGS);
+      wait_sent(1000);
+      wait_landed(landed + 1, "merge_age queue 1");
+      send(4, 1, AGE_OLD_DEADLINE, BLOCK_SEGS);
+      wait_sent(1000);
+      deadline_old = seg_time[pending[4][0]] + AGE_OLD_DEADLINE;
+      wait_landed(landed + 2, "merge_age queue 4");
+      send(5, 1, AGE_YOUNG_DEADLINE, BLOCK_SEGS);
+      wait_sent(1000);
+      deadline_young = seg_time[pending[5][0]] + AGE_YOUNG_DEADLINE;
+      wait_landed(landed + 3, "merge_age queue 5");
+      if (deadline_young >= deadline_old || time_now() + 2 >= deadline_young)
+        fail($sformatf("bench: merge_age, deadlines %0d and %0d at time %0d once all landed", deadline_old, deadline_young, time_now()));
+
+      // The arrival time may read one unit early and the overdue scan takes up
+      // to a unit to reach the slot, so restart three units past the deadline.
+      restart = unit_edge(deadline_old + 3) + round;
+      while (cycle < restart) @(negedge clk_core);
+      delivered_queues.delete();
+      last_delivered = -1;
+      sink_stop = 0;
+      wait_drained(2000, "merge_age");
+
+      order = "";
+      for (int i = 0; i < delivered_queues.size(); i++) order = {order, $sformatf(" %0d", delivered_queues[i])};
+      same = delivered_queues.size() == 3;
+      for (int i = 0; same && i < 3; i++) same = delivered_queues[i] == expected[i];
+      if (!same)
+        fail($sformatf("merge_age %0d: blocks left segment out as queues%s, expected 1 4 5 (restart %0d edges after reset)",
+                       round, order, restart - core_release_cycle));
+      else
+        $display("merge_age %0d: queues%s, restart %0d edges after reset", round, order, restart - core_release_cycle);
+    end
+
+    u_dram.round_trip = round_trip;
+    u_dram.b_delay_min = b_delay_min;
+    u_dram.b_delay_max = b_delay_max;
+    drain(5000);
+    check_counters(0, 0, 0);
+  endtask
+
   // run selection, watchdog and verdict
   string  test_name = "workload";
   int     seed = 1;
@@ -2999,6 +3091,13 @@ module sbm_tb;
         test_order_stall();
         test_landing_overdue();
         test_merge_repick();
+      end
+      "merge_age": test_merge_age();
+      "order_stall,landing_overdue,merge_repick,merge_age": begin
+        test_order_stall();
+        test_landing_overdue();
+        test_merge_repick();
+        test_merge_age();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
