@@ -9,8 +9,7 @@ source flow/scan.tcl
 read_constraints
 
 # outline
-# The core holds the synthesized cells, scan flops included, and the ten
-# macros at 52% utilization, in a 2:1 rectangle.
+# cell and macro areas
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -27,12 +26,12 @@ foreach inst [$block getInsts] {
 
 # The die is the 2:1 outline. A margin of four rows keeps the outer rails
 # clear of the pins, so their via stacks reach M9.
-set utilization 0.52
+# The outline was sized at the RTL freeze for 52% utilization and is held at
+# its 690 rows since, because chip integration plans with it. A later RTL
+# change only moves the utilization, which the floorplan check bounds.
 set row_height 0.27
 set margin 1.08
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(3.0 * $margin + sqrt($margin * $margin + 2.0 * $needed)) / 2.0}]
-set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
+set rows 690
 set height [expr {$rows * $row_height}]
 set die_height [expr {$height + 2 * $margin}]
 set die_width [expr {2.0 * $die_height}]
