@@ -224,9 +224,9 @@ check-scan`` shifts a pattern through every chain of the final netlist.
 
 The shift budget is 100 MHz on ``scan_clk`` (10 ns), with 3 ns outside the
 block on each ``scan_in`` and ``scan_out`` port from the tester's edge. The
-sign-off run of the eighth full pass meets shift setup by 6.47 ns at SS
-and shift hold by 3.1 ps at FF. One load of the longest chain takes 2,262
-cycles, 22.6 us at 100 MHz.
+sign-off slack group on the tenth full pass meets shift setup by 6.44 ns
+at SS and shift hold by 2.6 ps at FF. One load of the longest chain takes
+2,268 cycles, 22.7 us at 100 MHz.
 
 Register map
 ============
@@ -352,10 +352,10 @@ miss. It checks that:
 out of the TT view, two LEF pins of one layer traded, 30 ps more clk_core
 latency at SS) and passes only when each copy fails for its own fault.
 
-On the final database of the eighth full pass (the views committed in
-handoff/ since commit 47b4833) the check passes, run by ``make signoff
-RECORD=1 THREADS=12`` beside the sign-off command (record Eighth full
-pass). The latencies were measured at 33,931 register clock pins. Release
+On the final database of the tenth full pass (the views committed in
+handoff/ since commit ead3cfb) the check passes, run on its own against the
+committed views (record Tenth full pass). The latencies were measured at
+34,015 register clock pins. Release
 1.0 carried the seventh pass's views, with 357.8, 278.2 and 233.6 ps of
 latency at SS, TT and FF (document Release 1.0).
 
@@ -375,22 +375,22 @@ view carry.
      - Liberty latency (ps)
      - Mean used by the skew schedule (ps)
    * - SS
-     - 370.0
-     - 370.0
-     - 400.3
+     - 380.1
+     - 380.1
+     - 411.5
    * - TT
-     - 286.5
-     - 286.5
-     - 309.4
+     - 294.4
+     - 294.4
+     - 317.8
    * - FF
-     - 238.5
-     - 238.5
-     - 256.6
+     - 245.7
+     - 245.7
+     - 264.2
 
 The schedule counts its offsets from the mean late arrival of every
 clk_core clock pin, as the flow's schedule stage does. The late arrival
 carries the constraints' late derates, and the midpoint that the Liberty
-latency takes does not, so the schedule's mean lies 18 to 30 ps above the
+latency takes does not, so the schedule's mean lies 18 to 32 ps above the
 latency. The offsets in the
 schedule files are differences between arrivals of the same kind, so they
 do not depend on that choice.
@@ -483,11 +483,11 @@ final database:
   registers (specification, section Units and pipeline).
 - Skew schedule: the macro clock pins whose read data travels far are
   clocked early, landing, staging and the regfile read port by 100 ps and
-  the tags by 60 ps (document Skew schedule). At SS after routing, 9 of the
-  12 pins are within 20 ps of intent and three land 20 to 25 ps early
+  the tags by 60 ps (document Skew schedule). At SS after routing, 7 of the
+  12 pins are within 20 ps of intent and five are 23.8 to 35.9 ps off
   (``farsund_sbm_schedule_SS.csv``).
 - Hold: scheduling macro pins early pushes hold at FF onto the short port
-  and macro paths. Hold is met at FF (+3.1 ps) with hold buffers at 4.53% of
+  and macro paths. Hold is met at FF (+3.0 ps) with hold buffers at 4.42% of
   standard-cell area.
 
 At the chip, balance clk_core to the Liberty latency of the corner being
@@ -499,25 +499,26 @@ block alone.
 Open items
 ==========
 
-These are open on the eighth pass (signoff/pending and its record give
-each figure and its cause):
+These are open on the tenth pass, whose views are in handoff/
+(signoff/pending and the record Tenth full pass give each figure and its
+cause):
 
-- Clock-pin slew at TT: 71.5 ps against 60 ps on 1 of 34,050 register
-  clock pins (``u_refetch.u_merge.out_data[111]``), a register that the
-  tree builder left on a trunk net, 24 um from its BUFx24 driver. Every
-  other register clock pin is at 54.8 ps or less. Release 1.0 had 62.7 ps
-  on 8 pins of one leaf wired on M2 and M3, which the eighth pass splits.
-- Clock insertion at SS: 486.0 ps against 350 ps. The Liberty latency is the
+- Die: 378.00 x 189.00 um (71,442 um2), over the specification's
+  71,100 um2. The floorplan now holds the 376.92 x 188.46 um outline of the
+  RTL freeze, so the next pass's LEF has that SIZE again.
+- Clock insertion at SS: 506.7 ps against 350 ps. The Liberty latency is the
   mean register arrival (section Latency at each corner), which the chip's
   tree must match.
-- Skew among unscheduled endpoints: 91.0 ps at SS against 80 ps; 65.7 ps at
-  FF.
-- Scheduled offsets: three of twelve pins 20 to 25 ps early at SS.
-- Clock-gate pins: 20 of the 206 clock-gate clock pins see more than 55 ps
-  of slew at TT, up to 90.8 ps (record Eighth full pass). The sign-off
-  command does not judge them; the constraints' slew limit of 320 ps
-  holds (sign-off electrical passes).
+- Skew among unscheduled endpoints: 111.6 ps at SS against 80 ps; 79.1 ps
+  at FF.
+- Scheduled offsets: five of twelve pins 23.8 to 35.9 ps off at SS.
+- Clock-gate pins: not measured on the tenth pass. In the ninth, 16 of the
+  206 clock-gate clock pins saw more than 55 ps of slew at TT, up to
+  82.8 ps. The sign-off command does not judge them, and the constraints'
+  slew limit of 320 ps holds (sign-off electrical passes, worst 319.26 ps
+  on a data pin).
 
-None of these changes a view's interface. A later release that closes them
-changes the Liberty latencies, the schedule and the GDS, not the LEF pins.
+Apart from the die, none of these changes a view's interface. A later
+release that closes them changes the Liberty latencies, the schedule and the
+GDS, not the LEF pins.
 

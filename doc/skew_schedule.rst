@@ -109,10 +109,11 @@ Achieved offsets
 Achieved offsets are measured by ``make check-clock``. The limits are 20 ps
 from intent at SS, 350 ps of insertion at SS and 80 ps of skew among
 unscheduled endpoints at SS and FF. The columns below come from the final
-database of the eighth full pass with its extracted parasitics
-(``6_final.odb`` and ``6_final.spef``, record Eighth full pass; ``make
-checks`` beside its sign-off run), after the schedule stage on the routed
-database had moved nine of the twelve tap buffers to their RVT twins. Each range runs over the pins of the row.
+database of the tenth full pass with its extracted parasitics
+(``6_final.odb`` and ``6_final.spef``, record Tenth full pass; ``make
+checks`` on that database), after the schedule stage on the routed
+database had moved eight of the twelve tap buffers to their RVT twins.
+Each range runs over the pins of the row.
 
 The hand-off views carry the same offsets pin by pin at SS, TT and FF
 (``handoff/farsund_sbm_schedule_*.csv``, to 0.1 ps, written by ``make handoff`` from
@@ -129,51 +130,44 @@ stage does.
      - FF
    * - regfile read clocks
      - -100
-     - -125.3 to -110.0
-     - -72.3 to -56.6
+     - -131.0 to -105.8
+     - -65.1 to -62.3
    * - regfile write clocks
      - 0
-     - -8.9 to -5.8
-     - +1.9 to +4.3
+     - -29.9 to -14.5
+     - -14.7 to +1.2
    * - staging macro clocks
      - -100
-     - -107.4 to -104.1
-     - -66.1 to -62.5
+     - -123.8 to -110.0
+     - -71.7 to -60.8
    * - landing macro clocks
      - -100
-     - -120.3 to -92.8
-     - -67.1 to -50.7
+     - -135.9 to -104.0
+     - -81.0 to -55.6
    * - tag macro clocks
      - -60
-     - -82.9 to -72.7
-     - -47.3 to -39.0
+     - -86.9 to -62.3
+     - -58.1 to -39.9
 
-Three pins are more than 20 ps from intent at SS: one regfile read clock
-(-125.3 ps), one tag macro clock (-82.9 ps against -60) and one landing
-clock (-120.3 ps). All three are early. Routing had put them 34.8, 31.8
-and 28.5 ps early, and an RVT twin makes a tap only about 8 to 9 ps later,
-so the threshold swap alone cannot bring them in. In the seventh pass the
-same three pins were 27.2, 23.2 and 29.8 ps off. A smaller tap
-buffer would (a BUFx8 RVT tap made the sixth pass's worst landing pin
-27 ps later by estimate), but it needs the ECO route that the flow leaves
-off.
+Five pins are more than 20 ps from intent at SS, all early: a landing
+clock (-135.9 ps), a regfile read clock (-131.0 ps), a regfile write clock
+(-29.9 ps against 0), a tag macro clock (-86.9 ps against -60) and a
+staging clock (-123.8 ps). Routing had put them 31.6 to 43.6 ps early, and
+an RVT twin makes a tap only about 8 ps later, so the threshold swap alone
+cannot bring them in. A smaller tap buffer would (a BUFx8 RVT tap made the
+sixth pass's worst landing pin 27 ps later by estimate), but it needs the
+ECO route that the flow leaves off. The tenth pass's die was two rows
+taller than the outline the floorplan now holds, so its tree is not the
+one the next pass will build.
 
-Insertion at SS is 486.0 ps, and the skew among unscheduled endpoints is
-91.0 ps at SS and 65.7 ps at FF, so both insertion and SS skew are over
-their limits. The mean of the unscheduled endpoints is 435.0 ps at SS. The
+Insertion at SS is 506.7 ps, and the skew among unscheduled endpoints is
+111.6 ps at SS and 79.1 ps at FF, so insertion and SS skew are over their
+limits. The mean of the unscheduled endpoints is 444.0 ps at SS. The
 latest pin is a register of the refetch window
-(``u_schedule.u_window.g_entry[0].slot[3]``). The eighth pass split 208
-compact leaves against clock-pin slew (record Eighth full pass); the
-halves arrive earlier, the leaf balance moves the mean, and insertion rose
-by 17.2 ps and SS skew by 2.2 ps against the seventh pass (468.8 and
-88.8 ps, with the latest pin ``u_seg_out.skid_data[34]``). The seventh
-pass is the first routed build of
-the leaf balance inside the gated subtrees and of the 30 um leaf split.
-Both made the placed tree look better (record Clock cells on rail ends and
-leaves) and the routed one worse, against 457.4 ps and 82.3 ps in the
-sixth pass. In the earlier passes insertion was 468.3, 461.3, 448.9,
-449.9, 457.0 and 457.4 ps, and the SS skew 109.1, 88.0, 85.5, 72.5, 83.2
-and 82.3 ps. The tree builder delays the ungated registers to match the
+(``u_schedule.u_window.g_entry[11].deadline[9]``). In the earlier passes
+insertion was 468.3, 461.3, 448.9, 449.9, 457.0, 457.4, 468.8, 486.0 and
+468.8 ps, and the SS skew 109.1, 88.0, 85.5, 72.5, 83.2, 82.3, 88.8, 91.0
+and 86.2 ps. The tree builder delays the ungated registers to match the
 clock gates' deeper subtrees, which keeps the mean about 120 ps over the
 300 ps budget. A designed trunk with gate copies reached 312.9 ps at the
 tree stage by estimate, but does not yet hold through clock repair (record
@@ -191,12 +185,13 @@ must stay under 10% of standard-cell area.
    :header-rows: 1
 
    * - Figure
-     - Value (final database, eighth full pass)
+     - Value (final database, tenth full pass)
    * - hold buffers
-     - 14,482 (12,406 inserted after the tree, 1,533 at global route in
-       the functional pass and 475 in the shift view; 23 of them are RVT
+     - 14,260 (12,134 inserted after the tree, 1,069 at global route in
+       the functional pass and 462 in the shift view; 23 of them are RVT
        in the final database)
    * - share of standard-cell area
-     - 4.53% (1,055.74 of 23,296.45 um2)
+     - 4.42% (1,039.55 of 23,499.56 um2)
 
-The sixth full pass had 12,595 (4.00%) and the seventh 15,434 (4.83%).
+The sixth full pass had 12,595 (4.00%), the seventh 15,434 (4.83%), the
+eighth 14,482 (4.53%) and the ninth 14,762 (4.62%).

@@ -277,3 +277,14 @@ standard-cell area in um2 without macros.
        stock markers)
      - 23,315
      - Ninth full pass
+   * - tenth full pass, RTL of f4dcd00
+     - GDS and hand-off views; sign-off groups one by one: all pass but
+       goals (die 71,442 um2 over 71,100, from a die sized by area); no
+       whole run
+     - +1.7 (signoff)
+     - 0
+     - +10.0 (SS), +3.0 (FF), signoff
+     - 0
+     - 0 routing violations; DRC not run
+     - 23,500
+     - Tenth full pass
