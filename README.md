@@ -9,7 +9,7 @@ It is one flat ASAP7 block at 937.5 MHz with ten SRAM macros.
 
 ![routed block](runs/6_final.png)
 
-The picture shows the final database of the ninth full pass (`make
+The picture shows the final database of the tenth full pass (`make
 final`): the four landing macros flush with the south and east edges, the
 staging and tag macros stacked in the middle of the south edge, the two
 regfiles on the west edge, the M8 and M9 mesh of the power grid over
@@ -17,9 +17,9 @@ everything, and the segment pins along the north edge.
 
 Three more pictures show the same pass at earlier stages. They are generated
 by `flow/image.tcl` from the databases named below, written to
-build/flow/reports/ by the make targets, and copied to runs/. The placement
-picture came out byte for byte as the sixth pass's, whose placement had no
-rail-end feeds.
+build/flow/reports/ by the make targets, and copied to runs/. The tenth
+pass's die is two rows taller than the outline that the floorplan now
+holds (record Tenth full pass, section Die area).
 
 | picture | target | database | contents |
 | --- | --- | --- | --- |
@@ -30,49 +30,50 @@ rail-end feeds.
 ## Targets and results
 
 Release 1.0 is commit 31b32ce (document Release 1.0), with the seventh full
-pass's database and views. The figures below come from the ninth full pass
-(record Ninth full pass): the flow of commit c0a334b on the RTL of commit
-3ecbf71, then `make signoff RECORD=1 THREADS=12` on a clean checkout of
-commit b73d62e, which holds that pass's hand-off views. That run ended
-SIGNOFF FAIL on one group: clocks passes now, and electrical failed on one
-pin (326.1 ps of slew at SS against 320). The threshold ECO was changed for
-it (commit 8e4eadd), and `signoff run --only electrical,slack` on the
-database that it writes passes both groups; the whole run has not been
-repeated on that commit. The block is not signed off. The last column names
-the run where a figure comes from elsewhere; "Ninth pass" is that run, and
-"Release 1.0" the release's run on the seventh pass.
+pass's database and views. The figures below come from the tenth full pass
+(record Tenth full pass), the first on the RTL of commit f4dcd00: the flow
+of commit 423d020, then the sign-off groups that the new RTL and netlist
+could change, run one by one with `signoff run --only` on a clean checkout
+of commit ead3cfb, which holds that pass's hand-off views, and `make checks`
+on the same database. Every group run passed except goals: the pass's
+die came out two rows taller than the outline of the RTL freeze and over
+the specification's die area, so no whole sign-off run was made on it; the floorplan now holds
+the outline (commit after ead3cfb), and the next pass needs to be run with
+it. The block is not signed off. "Tenth pass" in the last column is that
+set of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +16.4 ps at SS, +179.4 ps at TT, +224.8 ps at FF; met in both modes at every corner, TNS 0 | Ninth pass |
-| hold | closed at SS and FF | met: +14.6 ps SS, +8.1 ps TT, +3.0 ps FF in both modes | Ninth pass |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +1.7 ps at SS, +145.9 ps at TT, +224.7 ps at FF; met in both modes at every corner, TNS 0 (signoff slack 39 of 39) | Tenth pass |
+| hold | closed at SS and FF | met: +10.0 ps SS, +5.2 ps TT, +3.0 ps FF in the functional mode, +2.6 ps FF in shift | Tenth pass |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
-| outline | 2:1 at 52% starting utilization | 376.92 x 188.46 um die (71,034 um2), 52.07%; 56% after global route | Fifth full pass (the sixth reused its floorplan) |
+| outline | 2:1 at 52% starting utilization, die area at most 71,100 um2 | not met by the tenth pass: 378.00 x 189.00 um (71,442 um2), 51.93%, because the floorplan sized the die from the synthesized area. Held at the freeze's 690 rows the floorplan gives 376.92 x 188.46 um (71,034 um2) and 52.24%, and the floorplan check passes | Tenth pass; `make place floorplan-check` after it |
 | pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
-| clock insertion at SS | 350 ps or less | 468.8 ps with extracted parasitics (486.0 ps in the eighth pass, 468.8 ps in release 1.0), not met; four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Ninth pass |
-| skew, unscheduled endpoints | 80 ps or less | not met at SS: 86.2 ps at SS, 64.9 ps at FF (91.0 and 65.7 ps in the eighth pass) | Ninth pass |
-| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | met: signoff clocks passes 13 of 13; by the flow's extracted parasitics at TT every register clock pin is at 47.6 ps or less, after the clock stage moved the three registers that the tree builder had left on trunk nets (71.5 ps in the eighth pass). Clock-gate pins, which sign-off does not judge, reach 82.8 ps (16 of 206 over 55 ps) | Ninth pass |
-| scheduled offsets | within +/-110 ps, achieved within 20 ps | 10 of 12 within 20 ps at SS after the routed schedule stage; two pins land 24.8 and 29.3 ps early (document Skew schedule) | Ninth pass |
-| hold buffers | under 10% of cell area | 4.62% (14,762 buffers, 1,076.15 of 23,315.46 um2) | Ninth pass |
-| SLVT share | 28% of cells at most | 0.27% (400 of 147,292 cells) | Ninth pass |
-| slew | 320 ps | not met in the ninth pass's run: one pin at 326.1 ps at SS, on a register's 98 um net; with the ECO change of commit 8e4eadd electrical passes 13 of 13 (worst 298.4 ps) in `signoff run --only electrical,slack` on the database that it writes | Ninth pass |
-| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Ninth pass |
-| shift-mode exception | proved pin by pin | 206 D pins from 71 launching flops, each a scan flop loading SI in shift | Ninth pass (`make check-shift`) |
-| detailed route | no violations | 0, no antenna violation; signoff routing passes (6 of 6) | Ninth pass |
-| LVS | no class beyond a stock block's | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | Ninth pass |
-| DRC | no class beyond a stock block's | passes on 145 of 722 windows: 51,868 markers in 16 stock classes (default draw); release 1.0 passed on three draws (51,343, 50,650 and 51,446 markers) | Ninth pass |
-| static IR drop | 2% per rail | met: signoff ir passes 2 of 2 (figures per rail are in the run's ir reports, not yet copied to the record); 1.66% on VDD and 1.52% on VSS in the eighth pass | Ninth pass |
-| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass | Ninth pass |
+| clock insertion at SS | 350 ps or less | not met: 506.7 ps with extracted parasitics (468.8 ps in the ninth pass); four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Tenth pass |
+| skew, unscheduled endpoints | 80 ps or less | not met at SS: 111.6 ps at SS, 79.1 ps at FF (86.2 and 64.9 ps in the ninth pass) | Tenth pass |
+| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not judged on the tenth pass: its signoff clocks group had not finished when the session's runs ended. The ninth pass passed 13 of 13, with every register clock pin at 47.6 ps or less at TT. Clock-gate pins, which sign-off does not judge, reached 82.8 ps there (16 of 206 over 55 ps) | Tenth pass (not finished), Ninth pass |
+| scheduled offsets | within +/-110 ps, achieved within 20 ps | 7 of 12 within 20 ps at SS after the routed schedule stage; landing g_bank[0] low -135.9, admission g_bank[0] read -131.0 and write -29.9, tags g_bank[1] -86.9 and staging g_half[1] -123.8 ps (document Skew schedule) | Tenth pass |
+| hold buffers | under 10% of cell area | 4.42% (14,260 buffers, 1,039.55 of 23,499.56 um2) | Tenth pass |
+| SLVT share | 28% of cells at most | 0.36% (531 of 148,389 cells) | Tenth pass |
+| slew | 320 ps | met: signoff electrical 13 of 13, worst 319.26 ps at SS on `u_spill.u_admission.push_data[386]`, driven by an SLVT INVx1 after the threshold ECO | Tenth pass |
+| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Tenth pass |
+| shift-mode exception | proved pin by pin | 205 D pins from 71 launching flops, each a scan flop loading SI in shift | Tenth pass (`make check-shift`) |
+| detailed route | no violations | 0, no antenna violation in the router; signoff routing passes (6 of 6) | Tenth pass |
+| LVS | no class beyond a stock block's | passes, 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck) | Tenth pass |
+| DRC | no class beyond a stock block's | passes on 145 of 722 windows: 52,004 stock markers, no other class (default draw); release 1.0 passed on three draws (51,343, 50,650 and 51,446 markers) | Tenth pass |
+| static IR drop | 2% per rail | met: signoff ir passes 2 of 2 | Tenth pass |
+| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass on the placed database in CI's early run; the same groups on the final database had not finished when the session's runs ended | CI (commit 13d6411) |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
 | admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 with the bench runs scan_hold and landing_overdue (the run notes survivor 21 alone, argued in the document Verification) | Ninth pass |
-| coverage | 90% of lines and of branches | coverage group passes (3 of 3 items); 99.79% of lines and 99.74% of branches in release 1.0 on the same RTL and bench | Ninth pass |
-| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists | Ninth pass |
-| size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 120,662 synthesized cells; 144,336 standard cells in the final database | Sixth full pass |
+| hold bit after the last departure | within 48 cycles of the merge's output registers (interface specification) | 35 cycles after the last segment leaves segment out, under an arrival every cycle in the queue's bank | bench, depart_starve test |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 (survivors 21 and 25, argued in the document Verification) | `signoff run --only mutants` on the RTL of f4dcd00 |
+| coverage | 90% of lines and of branches | 99.80% of lines and 99.50% of branches | `signoff run --only lock,design,bench,coverage` on the same RTL |
+| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists; equivalence 6 of 6 | Tenth pass |
+| size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 121,670 synthesized cells; 148,389 standard cells in the final database | Tenth pass |
 
 ## RTL freeze
 
@@ -92,30 +93,45 @@ third change followed while it ran:
 |---|---|---|
 | 3ecbf71 | a tracker counts R beats only once its AR has been accepted at the pins | gatesim, registers run (seed 4), final netlist of the first full pass: a stray R beat on the ID of an AR still waiting at the pins was delivered as segment data; the bench now aims such beats and fails on the earlier RTL (document Verification, section Weaknesses) |
 
-The RTL (rtl/, models/ and design.json) is frozen at commit 3ecbf71. The
-third to sixth full passes build it. Later RTL changes need a reason from a
-report, a review or a failing test.
+The third to ninth full passes build the RTL of commit 3ecbf71. Seven
+faults were then found by driving the top-level ports, and one change mends
+them together:
+
+| commit | change | reason |
+|---|---|---|
+| f4dcd00 | the register request to the core falls at the acknowledge; a write is outstanding from its AW and W handshakes at the pins; every BRESP error counts, stray or not; a departure queued 32 cycles takes its bank from arrivals; an overdue open block keeps its deadline; the window offers its latest winner until a tracker takes it; the merge's next block gives way to a block that ranks ahead until it is the head | bench runs written for each case (cfg_replay, stray_b_early, stray_error, depart_starve, deadline_overdue, window_free, merge_repick), each failing on the RTL of 3ecbf71 (document Verification) |
+
+The RTL (rtl/ and models/) is frozen at commit f4dcd00, which the tenth
+full pass builds; design.json has changed since only in its list of bench
+runs. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Status
 
 Every unit is written at full size, and the bench passes its twelve runs.
-The flow has run nine times from synthesis to the GDS (records First to
-Ninth full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
-hands off the seventh pass's final database with its views. The ninth pass
-moves registers off trunk nets, and its whole sign-off run passes clocks
-for the first time; it ended SIGNOFF FAIL on one electrical pin, which the
-ECO change of commit 8e4eadd mends (electrical and slack pass on its
-database). The whole run has not been repeated on that commit, so the
-block is not signed off. What is open:
+The flow has run ten times from synthesis to the GDS (records First to
+Tenth full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
+hands off the seventh pass's final database with its views. The RTL of
+commit f4dcd00 mends seven faults found at the ports, and the tenth pass
+lays it out: setup, hold, slew, gate-level simulation, equivalence,
+crossings and IR pass in sign-off's own groups. Its die came out two rows
+taller than the outline of the RTL freeze and over the specification's die
+area, so the floorplan now holds that outline, and the hand-off views in
+handoff/ are the tenth pass's. The block is not signed off. What is open:
 
-- the whole sign-off run on the current commit;
-- clock insertion, 468.8 ps against 350 ps, with the skew among
-  unscheduled sinks at 86.2 ps at SS (limit 80) and two scheduled pins
-  24.8 and 29.3 ps early after the routed schedule stage (the project's
-  clock report, pending row clock_insertion);
-- clock-gate pins up to 82.8 ps of slew at TT, driven over 85 to 123 um by
-  the gate balance's tap buffers; sign-off does not judge them (record
-  Ninth full pass, section Clock-gate pins).
+- the eleventh full pass with the held outline, then the whole
+  `make signoff RECORD=1` on it (the tenth pass's clocks, sdc,
+  constrained and exceptions groups did not finish);
+- clock insertion, 506.7 ps against 350 ps, with the skew among
+  unscheduled sinks at 111.6 ps at SS (limit 80) and five scheduled pins
+  more than 20 ps from intent after the routed schedule stage (the
+  project's clock report, pending row clock_insertion);
+- the worst data pin's slew, 319.26 ps at SS against 320 ps, passes with
+  less than 1 ps to spare;
+- clock-gate pins up to 82.8 ps of slew at TT in the ninth pass, driven
+  over 85 to 123 um by the gate balance's tap buffers; sign-off does not
+  judge them (record Ninth full pass, section Clock-gate pins), and they
+  were not measured on the tenth pass.
 
 signoff/pending lists every open item with its figure, what limits it and
 the attempts made. The run with the release bars, in which an open item
