@@ -285,6 +285,20 @@ standard-cell area in um2 without macros.
      - 0
      - +10.0 (SS), +3.0 (FF), signoff
      - 0
-     - 0 routing violations; DRC not run
+     - 0 routing violations; DRC passes on 145 of 722 windows (52,004
+       stock markers), run on its own
      - 23,500
      - Tenth full pass
+   * - eleventh full pass, RTL of f4dcd00, held outline
+     - final database and GDS (flow of commit c597be5, floorplan holding
+       690 rows), hand-off views (commit e31a20a); whole sign-off run
+       SIGNOFF FAIL on ir alone (VDD 2.13% at one row of clock tap
+       buffers)
+     - +6.5 (signoff)
+     - 0
+     - +14.5 (SS), +3.0 (FF), signoff, both modes
+     - 0
+     - 0 routing violations; DRC passes on 145 of 722 windows (52,681
+       stock markers)
+     - 23,707
+     - Eleventh full pass
