@@ -224,8 +224,8 @@ check-scan`` shifts a pattern through every chain of the final netlist.
 
 The shift budget is 100 MHz on ``scan_clk`` (10 ns), with 3 ns outside the
 block on each ``scan_in`` and ``scan_out`` port from the tester's edge. The
-sign-off slack group on the tenth full pass meets shift setup by 6.44 ns
-at SS and shift hold by 2.6 ps at FF. One load of the longest chain takes
+sign-off slack group on the eleventh full pass meets shift setup by
+6.38 ns at SS and shift hold by 3.0 ps at FF. One load of the longest chain takes
 2,268 cycles, 22.7 us at 100 MHz.
 
 Register map
@@ -352,9 +352,9 @@ miss. It checks that:
 out of the TT view, two LEF pins of one layer traded, 30 ps more clk_core
 latency at SS) and passes only when each copy fails for its own fault.
 
-On the final database of the tenth full pass (the views committed in
-handoff/ since commit ead3cfb) the check passes, run on its own against the
-committed views (record Tenth full pass). The latencies were measured at
+On the final database of the eleventh full pass (the views committed in
+handoff/ since commit e31a20a) the check passes in ``make signoff``, beside
+the whole sign-off run (record Eleventh full pass). The latencies were measured at
 34,015 register clock pins. Release
 1.0 carried the seventh pass's views, with 357.8, 278.2 and 233.6 ps of
 latency at SS, TT and FF (document Release 1.0).
@@ -375,22 +375,22 @@ view carry.
      - Liberty latency (ps)
      - Mean used by the skew schedule (ps)
    * - SS
-     - 380.1
-     - 380.1
-     - 411.5
+     - 401.7
+     - 401.7
+     - 434.6
    * - TT
-     - 294.4
-     - 294.4
-     - 317.8
+     - 309.4
+     - 309.4
+     - 334.0
    * - FF
-     - 245.7
-     - 245.7
-     - 264.2
+     - 257.0
+     - 257.0
+     - 276.2
 
 The schedule counts its offsets from the mean late arrival of every
 clk_core clock pin, as the flow's schedule stage does. The late arrival
 carries the constraints' late derates, and the midpoint that the Liberty
-latency takes does not, so the schedule's mean lies 18 to 32 ps above the
+latency takes does not, so the schedule's mean lies 19 to 33 ps above the
 latency. The offsets in the
 schedule files are differences between arrivals of the same kind, so they
 do not depend on that choice.
@@ -499,26 +499,23 @@ block alone.
 Open items
 ==========
 
-These are open on the tenth pass, whose views are in handoff/
-(signoff/pending and the record Tenth full pass give each figure and its
+These are open on the eleventh pass, whose views are in handoff/
+(signoff/pending and the record Eleventh full pass give each figure and its
 cause):
 
-- Die: 378.00 x 189.00 um (71,442 um2), over the specification's
-  71,100 um2. The floorplan now holds the 376.92 x 188.46 um outline of the
-  RTL freeze, so the next pass's LEF has that SIZE again.
-- Clock insertion at SS: 506.7 ps against 350 ps. The Liberty latency is the
+- Clock insertion at SS: 517.4 ps against 350 ps. The Liberty latency is the
   mean register arrival (section Latency at each corner), which the chip's
   tree must match.
-- Skew among unscheduled endpoints: 111.6 ps at SS against 80 ps; 79.1 ps
+- Skew among unscheduled endpoints: 108.9 ps at SS against 80 ps; 76.0 ps
   at FF.
-- Scheduled offsets: five of twelve pins 23.8 to 35.9 ps off at SS.
-- Clock-gate pins: not measured on the tenth pass. In the ninth, 16 of the
-  206 clock-gate clock pins saw more than 55 ps of slew at TT, up to
-  82.8 ps. The sign-off command does not judge them, and the constraints'
-  slew limit of 320 ps holds (sign-off electrical passes, worst 319.26 ps
-  on a data pin).
+- Scheduled offsets: two of twelve pins 27.9 and 37.0 ps off at SS.
+- Clock-gate pins: 11 of the 206 clock-gate clock pins see more than 55 ps
+  of slew at TT, up to 83.5 ps (record Eleventh full pass, section
+  Clock-gate pins). The sign-off command does not judge them, and the
+  constraints' slew limit of 320 ps holds (sign-off electrical passes,
+  worst 308.42 ps on a data pin).
 
-Apart from the die, none of these changes a view's interface. A later
+None of these changes a view's interface. A later
 release that closes them changes the Liberty latencies, the schedule and the
 GDS, not the LEF pins.
 

@@ -109,10 +109,11 @@ Achieved offsets
 Achieved offsets are measured by ``make check-clock``. The limits are 20 ps
 from intent at SS, 350 ps of insertion at SS and 80 ps of skew among
 unscheduled endpoints at SS and FF. The columns below come from the final
-database of the tenth full pass with its extracted parasitics
-(``6_final.odb`` and ``6_final.spef``, record Tenth full pass; ``make
-checks`` on that database), after the schedule stage on the routed
-database had moved eight of the twelve tap buffers to their RVT twins.
+database of the eleventh full pass with its extracted parasitics
+(``6_final.odb`` and ``6_final.spef``, record Eleventh full pass; ``make
+checks`` on that database in ``make signoff``), after the schedule stage
+on the routed database had moved six of the twelve tap buffers to their
+RVT twins and one to its SLVT twin.
 Each range runs over the pins of the row.
 
 The hand-off views carry the same offsets pin by pin at SS, TT and FF
@@ -130,44 +131,43 @@ stage does.
      - FF
    * - regfile read clocks
      - -100
-     - -131.0 to -105.8
-     - -65.1 to -62.3
+     - -112.1 to -108.3
+     - -64.7 to -56.3
    * - regfile write clocks
      - 0
-     - -29.9 to -14.5
-     - -14.7 to +1.2
+     - +6.5 to +7.9
+     - +12.4 to +20.6
    * - staging macro clocks
      - -100
-     - -123.8 to -110.0
-     - -71.7 to -60.8
+     - -110.1 to -97.0
+     - -64.4 to -58.1
    * - landing macro clocks
      - -100
-     - -135.9 to -104.0
-     - -81.0 to -55.6
+     - -127.9 to -105.9
+     - -74.1 to -56.4
    * - tag macro clocks
      - -60
-     - -86.9 to -62.3
-     - -58.1 to -39.9
+     - -67.7 to -23.0
+     - -32.9 to -7.1
 
-Five pins are more than 20 ps from intent at SS, all early: a landing
-clock (-135.9 ps), a regfile read clock (-131.0 ps), a regfile write clock
-(-29.9 ps against 0), a tag macro clock (-86.9 ps against -60) and a
-staging clock (-123.8 ps). Routing had put them 31.6 to 43.6 ps early, and
-an RVT twin makes a tap only about 8 ps later, so the threshold swap alone
-cannot bring them in. A smaller tap buffer would (a BUFx8 RVT tap made the
-sixth pass's worst landing pin 27 ps later by estimate), but it needs the
-ECO route that the flow leaves off. The tenth pass's die was two rows
-taller than the outline the floorplan now holds, so its tree is not the
-one the next pass will build.
+Two pins are more than 20 ps from intent at SS: a landing clock
+(``g_bank[0]`` high, -127.9 ps against -100, routed 36.0 ps early) and a
+tag macro clock (``g_bank[1]``, -23.0 ps against -60, routed 43.0 ps
+late). The schedule stage moved the first tap to its RVT twin, which made
+it 8.1 ps later, and the second to its SLVT twin, which made it 5.9 ps
+earlier; a threshold twin moves a tap only that far, so the swap alone
+cannot bring them in. A smaller or larger tap buffer would (a BUFx8 RVT
+tap made the sixth pass's worst landing pin 27 ps later by estimate), but
+it needs the ECO route that the flow leaves off.
 
-Insertion at SS is 506.7 ps, and the skew among unscheduled endpoints is
-111.6 ps at SS and 79.1 ps at FF, so insertion and SS skew are over their
-limits. The mean of the unscheduled endpoints is 444.0 ps at SS. The
+Insertion at SS is 517.4 ps, and the skew among unscheduled endpoints is
+108.9 ps at SS and 76.0 ps at FF, so insertion and SS skew are over their
+limits. The mean of the unscheduled endpoints is 465.2 ps at SS. The
 latest pin is a register of the refetch window
-(``u_schedule.u_window.g_entry[11].deadline[9]``). In the earlier passes
-insertion was 468.3, 461.3, 448.9, 449.9, 457.0, 457.4, 468.8, 486.0 and
-468.8 ps, and the SS skew 109.1, 88.0, 85.5, 72.5, 83.2, 82.3, 88.8, 91.0
-and 86.2 ps. The tree builder delays the ungated registers to match the
+(``u_schedule.u_window.g_entry[28].deadline[14]``). In the earlier passes
+insertion was 468.3, 461.3, 448.9, 449.9, 457.0, 457.4, 468.8, 486.0,
+468.8 and 506.7 ps, and the SS skew 109.1, 88.0, 85.5, 72.5, 83.2, 82.3,
+88.8, 91.0, 86.2 and 111.6 ps. The tree builder delays the ungated registers to match the
 clock gates' deeper subtrees, which keeps the mean about 120 ps over the
 300 ps budget. A designed trunk with gate copies reached 312.9 ps at the
 tree stage by estimate, but does not yet hold through clock repair (record
@@ -185,13 +185,15 @@ must stay under 10% of standard-cell area.
    :header-rows: 1
 
    * - Figure
-     - Value (final database, tenth full pass)
+     - Value (final database, eleventh full pass)
    * - hold buffers
-     - 14,260 (12,134 inserted after the tree, 1,069 at global route in
-       the functional pass and 462 in the shift view; 23 of them are RVT
-       in the final database)
+     - 17,054 buffers named ``hold<number>`` (the repair after the tree
+       reports 13,948 inserted, global route 1,716 in the functional pass
+       and 89 in the shift view; the other 1,301 were not traced to a
+       repair call); 26 of them are RVT in the final database
    * - share of standard-cell area
-     - 4.42% (1,039.55 of 23,499.56 um2)
+     - 5.24% (1,243.24 of 23,706.98 um2)
 
 The sixth full pass had 12,595 (4.00%), the seventh 15,434 (4.83%), the
-eighth 14,482 (4.53%) and the ninth 14,762 (4.62%).
+eighth 14,482 (4.53%), the ninth 14,762 (4.62%) and the tenth 14,260
+(4.42%).

@@ -9,7 +9,7 @@ It is one flat ASAP7 block at 937.5 MHz with ten SRAM macros.
 
 ![routed block](runs/6_final.png)
 
-The picture shows the final database of the tenth full pass (`make
+The picture shows the final database of the eleventh full pass (`make
 final`): the four landing macros flush with the south and east edges, the
 staging and tag macros stacked in the middle of the south edge, the two
 regfiles on the west edge, the M8 and M9 mesh of the power grid over
@@ -17,9 +17,7 @@ everything, and the segment pins along the north edge.
 
 Three more pictures show the same pass at earlier stages. They are generated
 by `flow/image.tcl` from the databases named below, written to
-build/flow/reports/ by the make targets, and copied to runs/. The tenth
-pass's die is two rows taller than the outline that the floorplan now
-holds (record Tenth full pass, section Die area).
+build/flow/reports/ by the make targets, and copied to runs/.
 
 | picture | target | database | contents |
 | --- | --- | --- | --- |
@@ -30,50 +28,49 @@ holds (record Tenth full pass, section Die area).
 ## Targets and results
 
 Release 1.0 is commit 31b32ce (document Release 1.0), with the seventh full
-pass's database and views. The figures below come from the tenth full pass
-(record Tenth full pass), the first on the RTL of commit f4dcd00: the flow
-of commit 423d020, then the sign-off groups that the new RTL and netlist
-could change, run one by one with `signoff run --only` on a clean checkout
-of commit ead3cfb, which holds that pass's hand-off views, and `make checks`
-on the same database. Every group run passed except goals: the pass's
-die came out two rows taller than the outline of the RTL freeze and over
-the specification's die area, so no whole sign-off run was made on it; the floorplan now holds
-the outline (commit after ead3cfb), and the next pass needs to be run with
-it. The block is not signed off. "Tenth pass" in the last column is that
-set of runs.
+pass's database and views. The figures below come from the eleventh full
+pass (record Eleventh full pass) on the RTL of commit f4dcd00 and the flow
+of commit c597be5, whose floorplan holds the outline of the RTL freeze,
+followed by the whole sign-off run, `make signoff RECORD=1 THREADS=14` on a
+clean checkout of commit e31a20a, which holds that pass's hand-off views.
+It ends SIGNOFF FAIL on one group: static drop on VDD is 2.13% against 2%,
+at one row of clock tap buffers (pending row farsund_sbm:ir). The other 28
+groups pass, and the project's clock report fails as its pending row
+clock_insertion says. The block is not signed off. "Eleventh pass" in the last column is that run: the sign-off
+command's groups and `make checks` beside it on the same database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +1.7 ps at SS, +145.9 ps at TT, +224.7 ps at FF; met in both modes at every corner, TNS 0 (signoff slack 39 of 39) | Tenth pass |
-| hold | closed at SS and FF | met: +10.0 ps SS, +5.2 ps TT, +3.0 ps FF in the functional mode, +2.6 ps FF in shift | Tenth pass |
+| clock, functional mode | 937.5 MHz (1.0667 ns) at SS | met: setup +6.5 ps at SS, +163.7 ps at TT, +231.0 ps at FF; met in both modes at every corner, TNS 0 (signoff slack 39 of 39) | Eleventh pass |
+| hold | closed at SS and FF | met: +14.5 ps SS, +9.1 ps TT, +3.0 ps FF in the functional mode; +10.2, +9.1 and +3.0 ps in shift | Eleventh pass |
 | segment port budgets | 427 ps in and out | in the SDC from the mean clock arrival; early sign-off passes | Trial placement |
 | AXI port budgets | 533 ps in and out | as above | Trial placement |
 | register port | 4 ns in and out on clk_cfg | as above | Trial placement |
-| outline | 2:1 at 52% starting utilization, die area at most 71,100 um2 | not met by the tenth pass: 378.00 x 189.00 um (71,442 um2), 51.93%, because the floorplan sized the die from the synthesized area. Held at the freeze's 690 rows the floorplan gives 376.92 x 188.46 um (71,034 um2) and 52.24%, and the floorplan check passes | Tenth pass; `make place floorplan-check` after it |
+| outline | 2:1 at 52% starting utilization, die area at most 71,100 um2 | met: 376.92 x 188.46 um (71,034 um2), 52.23% at the floorplan, the 690 rows of the RTL freeze; floorplan check passes | Eleventh pass |
 | pins | north in fabric order on M5 and M7, register and scan south | 2,455 north pins in order; floorplan check passes | Second full pass (CI) |
-| clock insertion at SS | 350 ps or less | not met: 506.7 ps with extracted parasitics (468.8 ps in the ninth pass); four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Tenth pass |
-| skew, unscheduled endpoints | 80 ps or less | not met at SS: 111.6 ps at SS, 79.1 ps at FF (86.2 and 64.9 ps in the ninth pass) | Tenth pass |
-| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | not judged on the tenth pass: its signoff clocks group had not finished when the session's runs ended. The ninth pass passed 13 of 13, with every register clock pin at 47.6 ps or less at TT. Clock-gate pins, which sign-off does not judge, reached 82.8 ps there (16 of 206 over 55 ps) | Tenth pass (not finished), Ninth pass |
-| scheduled offsets | within +/-110 ps, achieved within 20 ps | 7 of 12 within 20 ps at SS after the routed schedule stage; landing g_bank[0] low -135.9, admission g_bank[0] read -131.0 and write -29.9, tags g_bank[1] -86.9 and staging g_half[1] -123.8 ps (document Skew schedule) | Tenth pass |
-| hold buffers | under 10% of cell area | 4.42% (14,260 buffers, 1,039.55 of 23,499.56 um2) | Tenth pass |
-| SLVT share | 28% of cells at most | 0.36% (531 of 148,389 cells) | Tenth pass |
-| slew | 320 ps | met: signoff electrical 13 of 13, worst 319.26 ps at SS on `u_spill.u_admission.push_data[386]`, driven by an SLVT INVx1 after the threshold ECO | Tenth pass |
-| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Tenth pass |
-| shift-mode exception | proved pin by pin | 205 D pins from 71 launching flops, each a scan flop loading SI in shift | Tenth pass (`make check-shift`) |
-| detailed route | no violations | 0, no antenna violation in the router; signoff routing passes (6 of 6) | Tenth pass |
-| LVS | no class beyond a stock block's | passes, 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck) | Tenth pass |
-| DRC | no class beyond a stock block's | passes on 145 of 722 windows: 52,004 stock markers, no other class (default draw); release 1.0 passed on three draws (51,343, 50,650 and 51,446 markers) | Tenth pass |
-| static IR drop | 2% per rail | met: signoff ir passes 2 of 2 | Tenth pass |
-| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | signoff sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3, 17 exceptions) pass on the placed database in CI's early run; the same groups on the final database had not finished when the session's runs ended | CI (commit 13d6411) |
+| clock insertion at SS | 350 ps or less | not met: 517.4 ps with extracted parasitics (506.7 ps in the tenth pass, 468.8 ps in the ninth); four approaches have missed it, the latest a designed trunk at 312.9 ps by estimate on the tree that does not yet hold through clock repair (records Clock tree experiments, Clock insertion study, Clock trunk study) | Eleventh pass |
+| skew, unscheduled endpoints | 80 ps or less | not met at SS: 108.9 ps at SS, 76.0 ps at FF (111.6 and 79.1 ps in the tenth pass) | Eleventh pass |
+| clock-pin slew | 60 ps at TT (the kit's bar in sign-off) | met: signoff clocks 13 of 13. Clock-gate pins, which sign-off does not judge, reach 83.5 ps at TT (11 of 206 over 55 ps; record Eleventh full pass, section Clock-gate pins) | Eleventh pass |
+| scheduled offsets | within +/-110 ps, achieved within 20 ps | 10 of 12 within 20 ps at SS after the routed schedule stage; tags g_bank[1] -23.0 ps against -60 and landing g_bank[0] high -127.9 ps against -100 (document Skew schedule) | Eleventh pass |
+| hold buffers | under 10% of cell area | 5.24% (17,054 buffers, 1,243.24 of 23,706.98 um2) | Eleventh pass |
+| SLVT share | 28% of cells at most | 0.33% (506 of 151,165 cells) | Eleventh pass |
+| slew | 320 ps | met: signoff electrical 13 of 13, worst 308.42 ps at SS on `u_spill.u_admission.push_data[353]` | Eleventh pass |
+| scan | every flop on a chain but the reset synchronizers; chains shift | 4 flops without scan, all synchronizer first stages; all 16 chains shift on the final database | Eleventh pass |
+| shift-mode exception | proved pin by pin | 205 D pins from 71 launching flops, each a scan flop loading SI in shift | Eleventh pass (`make check-shift`) |
+| detailed route | no violations | 0, no antenna violation in the router; signoff routing passes (6 of 6) | Eleventh pass |
+| LVS | no class beyond a stock block's | passes, 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck) | Eleventh pass |
+| DRC | no class beyond a stock block's | passes on 145 of 722 windows: 52,681 stock markers, no other class (default draw); release 1.0 passed on three draws (51,343, 50,650 and 51,446 markers) | Eleventh pass |
+| static IR drop | 2% per rail | not met on VDD: 2.13% (14.9 mV) at a row of 17 clock tap buffers side by side (pending row farsund_sbm:ir); VSS 1.54% passes | Eleventh pass |
+| constraints audit | no easier than the specification, nothing unconstrained, every exception real and reasoned | met: signoff sdc 22 of 22, constrained 19 of 19 and exceptions 3 of 3 (17 exceptions, 547 excepted endpoints) on the final database | Eleventh pass |
 | merge_pct | at least 99.0 | 100.00 | bench, test=workload |
 | spill_pct | at least 49.5 | 50.00 | bench, test=workload |
 | refetch | 95% of min(TRACKERS x 32.768, 480) Gb/s | 269.8 Gb/s, 102.9% of 262.1 | bench, test=workload |
 | admission rate | one segment a cycle on chip | 1,489 of 1,500 cycles for one queue, 1,500 of 1,500 for two | bench, one_queue run |
 | hold bit after the last departure | within 48 cycles of the merge's output registers (interface specification) | 35 cycles after the last segment leaves segment out, under an arrival every cycle in the queue's bank | bench, depart_starve test |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 (survivors 21 and 25, argued in the document Verification) | `signoff run --only mutants` on the RTL of f4dcd00 |
-| coverage | 90% of lines and of branches | 99.80% of lines and 99.50% of branches | `signoff run --only lock,design,bench,coverage` on the same RTL |
-| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists; equivalence 6 of 6 | Tenth pass |
-| size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 121,670 synthesized cells; 148,389 standard cells in the final database | Tenth pass |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 (survivors 21 and 25, argued in the document Verification); the whole run's mutants group passes 2 of 2 with the same two survivors | Eleventh pass |
+| coverage | 90% of lines and of branches | 99.80% of lines and 99.50% of branches; the whole run's coverage group passes 3 of 3 | `signoff run --only lock,design,bench,coverage` on the RTL of f4dcd00; Eleventh pass |
+| gate-level simulation | every run on both netlists | 24 of 24 on the synthesized and final netlists; equivalence 6 of 6 | Eleventh pass |
+| size | about 121,000 synthesized cells and about 145,000 placed at TRACKERS 8 (the first estimate of about 50,000 instances is superseded, see Status) | 121,668 synthesized cells; 151,165 standard cells in the final database | Eleventh pass |
 
 ## RTL freeze
 
@@ -101,37 +98,32 @@ them together:
 |---|---|---|
 | f4dcd00 | the register request to the core falls at the acknowledge; a write is outstanding from its AW and W handshakes at the pins; every BRESP error counts, stray or not; a departure queued 32 cycles takes its bank from arrivals; an overdue open block keeps its deadline; the window offers its latest winner until a tracker takes it; the merge's next block gives way to a block that ranks ahead until it is the head | bench runs written for each case (cfg_replay, stray_b_early, stray_error, depart_starve, deadline_overdue, window_free, merge_repick), each failing on the RTL of 3ecbf71 (document Verification) |
 
-The RTL (rtl/ and models/) is frozen at commit f4dcd00, which the tenth
-full pass builds; design.json has changed since only in its list of bench
+The RTL (rtl/ and models/) is frozen at commit f4dcd00, which the tenth and
+eleventh full passes build; design.json has changed since only in its list of bench
 runs. Later RTL changes need a reason from a report,
 a review or a failing test.
 
 ## Status
 
 Every unit is written at full size, and the bench passes its twelve runs.
-The flow has run ten times from synthesis to the GDS (records First to
-Tenth full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
+The flow has run eleven times from synthesis to the GDS (records First to
+Eleventh full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
 hands off the seventh pass's final database with its views. The RTL of
-commit f4dcd00 mends seven faults found at the ports, and the tenth pass
-lays it out: setup, hold, slew, gate-level simulation, equivalence,
-crossings and IR pass in sign-off's own groups. Its die came out two rows
-taller than the outline of the RTL freeze and over the specification's die
-area, so the floorplan now holds that outline, and the hand-off views in
-handoff/ are the tenth pass's. The block is not signed off. What is open:
+commit f4dcd00 mends seven faults found at the ports, and the eleventh
+pass lays it out in the outline of the RTL freeze; the hand-off views in
+handoff/ are that pass's. Its whole sign-off run passes 28 groups and
+fails one, ir. The block is not signed off. What is open:
 
-- the eleventh full pass with the held outline, then the whole
-  `make signoff RECORD=1` on it (the tenth pass's clocks, sdc,
-  constrained and exceptions groups did not finish);
-- clock insertion, 506.7 ps against 350 ps, with the skew among
-  unscheduled sinks at 111.6 ps at SS (limit 80) and five scheduled pins
+- static drop on VDD, 2.13% against 2%, on the M1 rails under 17 clock tap
+  buffers that the gate and leaf balance set side by side (pending row
+  farsund_sbm:ir; record Eleventh full pass, section Static drop);
+- clock insertion, 517.4 ps against 350 ps, with the skew among
+  unscheduled sinks at 108.9 ps at SS (limit 80) and two scheduled pins
   more than 20 ps from intent after the routed schedule stage (the
   project's clock report, pending row clock_insertion);
-- the worst data pin's slew, 319.26 ps at SS against 320 ps, passes with
-  less than 1 ps to spare;
-- clock-gate pins up to 82.8 ps of slew at TT in the ninth pass, driven
-  over 85 to 123 um by the gate balance's tap buffers; sign-off does not
-  judge them (record Ninth full pass, section Clock-gate pins), and they
-  were not measured on the tenth pass.
+- clock-gate pins up to 83.5 ps of slew at TT (11 of 206 over 55 ps),
+  driven over long wires by the gate balance's tap buffers; sign-off does
+  not judge them (record Eleventh full pass, section Clock-gate pins).
 
 signoff/pending lists every open item with its figure, what limits it and
 the attempts made. The run with the release bars, in which an open item
