@@ -121,9 +121,10 @@ fails one, ir. The block is not signed off. What is open:
   unscheduled sinks at 108.9 ps at SS (limit 80) and two scheduled pins
   more than 20 ps from intent after the routed schedule stage (the
   project's clock report, pending row clock_insertion);
-- clock-gate pins up to 83.5 ps of slew at TT (11 of 206 over 55 ps),
-  driven over long wires by the gate balance's tap buffers; sign-off does
-  not judge them (record Eleventh full pass, section Clock-gate pins).
+- clock-gate pins up to 83.5 ps of slew at TT (11 of 206 over 55 ps); the
+  ninth pass traced such pins to long wires from the gate balance's tap
+  buffers, which was not checked again on this pass, and sign-off does not
+  judge them (record Eleventh full pass, section Clock-gate pins).
 
 signoff/pending lists every open item with its figure, what limits it and
 the attempts made. The run with the release bars, in which an open item
