@@ -59,12 +59,50 @@ foreach {port net_name} {clk_core core_clk clk_cfg cfg_clk} {
 }
 detailed_placement
 
+# SLVT clock path
+# Insertion at SS binds, and an LVT tree missed it: the twelfth full pass
+# reached 508.3 ps. The clock gates and the two root muxes take their SLVT
+# twins, which keep the footprint, and the tree is built of SLVT buffers.
+# From the twelfth pass's placement this took the scheduled tree from
+# 566.4 ps to 488.3 ps of insertion and from 120.0 ps to 102.7 ps of skew at
+# SS by estimate. The clock path is about 2,300 cells, under 5% of the
+# design, against the 28% share that SLVT may take.
+proc clock_path_to_slvt {clock_nets} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend insts $inst
+    }
+  }
+  foreach name $clock_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend insts [$iterm getInst]
+      }
+    }
+  }
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+      utl::error FLW 141 "clock cell [$inst getName] is $master, not LVT"
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL"} {
+      utl::error FLW 142 "clock cell [$inst getName]: $master has no SLVT twin"
+    }
+    $inst swapMaster $twin
+  }
+  utl::info FLW 143 "[llength $insts] clock gates and root muxes to SLVT"
+}
+clock_path_to_slvt {core_clk cfg_clk}
+
 # tree
-# LVT buffers only, with the strongest at the root. Leaf clusters of up to
+# SLVT buffers only, with the strongest at the root. Leaf clusters of up to
 # 40 flops and repeaters every 60 um keep the gated subtrees shallow. The
 # double-spacing rule goes on after repair, because repair_timing stops with
 # ODB-0445 on a tree that carries one.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 60 -balance_levels -repair_clock_nets -apply_ndr none
 clear_row_ends

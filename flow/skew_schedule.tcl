@@ -1,7 +1,7 @@
 # Clock gate balance and macro clock schedule on the built tree
 #
 # Both steps hang pins back on the register tree through a buffer of their
-# own (a BUFx12f), placed next to the driver of the net it taps, so the
+# own (an SLVT BUFx12f, as the tree), placed next to the driver of the net it taps, so the
 # tapped net sees one more input pin and the long wire is the buffer's own.
 # Targets are counted from the mean arrival at the register clock pins at SS.
 
@@ -187,7 +187,7 @@ proc tap_spot_place {buffer x y} {
 proc tap_pins {pins taps prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
   set buffer_delay 25.0
   set wire_delay 0.12
 
