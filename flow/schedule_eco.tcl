@@ -1,13 +1,18 @@
-# Skew schedule on the routed database
+# Skew schedule and clock leaves on the routed database
 #
-# Routing moves the scheduled macro clock pins against the register mean
-# (5 to 35 ps early in the fifth and sixth passes), so each pin's tap buffer
-# is corrected here from the extracted wires. A threshold twin of the
-# buffer keeps its footprint and needs no routing, so it is tried first.
-# With SCHEDULE_RESIZE=1 a pin that no twin brings within the goal gets
-# another buffer size, and the two nets of each resized buffer are routed
-# again. That detailed route reads the whole design again (29 GB, over half
-# an hour on six threads in a scratch run), so the flow leaves it off.
+# From the extracted wires of the routed database, three mends:
+#   - early register leaves step to slower threshold twins of their
+#     buffers, which keep the footprint, so that the spread of the register
+#     clock pins closes (see the section on early leaves below);
+#   - routing moves the scheduled macro clock pins against the register
+#     mean (5 to 35 ps early in the fifth and sixth passes), so each pin's
+#     tap buffer is corrected, first by a threshold twin; with
+#     SCHEDULE_RESIZE=1 a pin that no twin brings within the goal gets
+#     another buffer size;
+#   - each logic cell that drives a pin over 300 ps of slew at SS takes the
+#     next drive strength.
+# Resized cells are placed again and their nets routed again, which reads
+# the whole design in the detailed router (about 29 GB).
 
 source flow/corners.tcl
 source flow/guards.tcl
@@ -43,6 +48,137 @@ set sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx4f BUFx16f BUFx24}
 if {![info exists ::env(SCHEDULE_RESIZE)] || $::env(SCHEDULE_RESIZE) ne "1"} {
   set sizes {}
 }
+
+# early register leaves on the routed tree
+# Skew is the spread between the latest and the earliest register clock
+# pin. After routing, the earliest pins of the twelfth full pass lay 58 ps
+# before the mean, on leaves that the leaf balance had hung on early taps,
+# while the latest lay 48 ps after it. The tree's cells are SLVT, and each
+# has LVT and RVT twins of its footprint, so a leaf can be made later
+# without any new wire. For every leaf whose earliest register sits more
+# than trim_window_ps before the latest register of the tree, the leaf's
+# driver and the buffers above it that feed that leaf alone step to slower
+# twins, one swap at a time, as long as a swap brings the leaf's earliest
+# register nearer the window and leaves its latest one inside it.
+set trim_window_ps 60.0
+proc leaf_drivers {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [output_iterm_of_net [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] [get_full_name $pin]
+  }
+  return $leaves
+}
+proc output_iterm_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc leaf_span {pins} {
+  set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+# the leaf driver and the buffers above it whose output feeds one input
+# only; a clock gate that drives registers is left, since its other leaves
+# would move with it
+proc leaf_chain {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set chain [list $inst]
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [output_iterm_of_net $net]
+    if {$loads != 1 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+  }
+  return $chain
+}
+proc slower_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]]
+}
+proc trim_early_leaves {window} {
+  set leaves [leaf_drivers]
+  set late -1e9
+  set early 1e9
+  dict for {name pins} $leaves {
+    lassign [leaf_span $pins] low high
+    set late [expr {max($late, $high)}]
+    set early [expr {min($early, $low)}]
+  }
+  schedule_note [format "leaf trim: %d leaves, register clock pins %.1f to %.1f ps, window %.0f ps" \
+    [dict size $leaves] $early $late $window]
+  set floor [expr {$late - $window}]
+  set trimmed 0
+  set swaps 0
+  dict for {name pins} $leaves {
+    lassign [leaf_span $pins] low high
+    if {$low >= $floor} {
+      continue
+    }
+    set before $low
+    set chain [leaf_chain [[ord::get_db_block] findInst $name]]
+    while {$low < $floor} {
+      set best {}
+      foreach inst $chain {
+        set master [$inst getMaster]
+        set twin [slower_twin $master]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $twin
+        lassign [leaf_span $pins] new_low new_high
+        $inst swapMaster $master
+        if {$new_high <= $late && $new_low > $low && (![llength $best] || $new_low > [lindex $best 1])} {
+          set best [list $inst $new_low $new_high $twin]
+        }
+      }
+      if {![llength $best]} {
+        break
+      }
+      lassign $best inst low high twin
+      $inst swapMaster $twin
+      incr swaps
+    }
+    if {$low > $before} {
+      incr trimmed
+      schedule_note [format "leaf trim: %s %.1f to %.1f ps" $name $before $low]
+    }
+  }
+  set early 1e9
+  dict for {name pins} $leaves {
+    set early [expr {min($early, [lindex [leaf_span $pins] 0])}]
+  }
+  schedule_note [format "leaf trim: %d leaves later by %d swaps, earliest register clock pin %.1f ps, latest %.1f ps" \
+    $trimmed $swaps $early $late]
+}
+trim_early_leaves $trim_window_ps
 
 set nominal [register_arrivals]
 set taps [scheduled_taps [schedule_rows flow/skew_schedule.csv]]
