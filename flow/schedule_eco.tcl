@@ -6,9 +6,8 @@
 #     clock pins closes (see the section on early leaves below);
 #   - routing moves the scheduled macro clock pins against the register
 #     mean (5 to 35 ps early in the fifth and sixth passes), so each pin's
-#     tap buffer is corrected, first by a threshold twin; with
-#     SCHEDULE_RESIZE=1 a pin that no twin brings within the goal gets
-#     another buffer size;
+#     tap buffer is corrected, first by a threshold twin, and a pin that
+#     no twin brings within the goal gets another buffer size;
 #   - each logic cell that drives a pin over 300 ps of slew at SS takes the
 #     next drive strength.
 # Resized cells are placed again and their nets routed again, which reads
@@ -44,10 +43,12 @@ set limit_ps 20.0
 # candidate may raise a pin's slew by 20 ps at most.
 set slew_rise_ps 20.0
 set flavours {L R SL}
+# Other sizes were left off while no other cell of this stage needed a
+# route. Since the slew drivers below are routed again anyway, they are
+# tried for every pin that no twin brings within the goal: in the
+# thirteenth full pass, with an SLVT tree and the leaf trim, the twins left
+# five of twelve pins 20.7 to 29.1 ps from intent.
 set sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx4f BUFx16f BUFx24}
-if {![info exists ::env(SCHEDULE_RESIZE)] || $::env(SCHEDULE_RESIZE) ne "1"} {
-  set sizes {}
-}
 
 # early register leaves on the routed tree
 # Skew is the spread between the latest and the earliest register clock
@@ -192,14 +193,15 @@ proc sink_slew {sink} {
   return [get_property [get_pins $sink] slew_max]
 }
 
-# Candidates rank by reaching the goal, then by keeping the footprint,
-# then by error. A candidate is {error kind master offset}, kind 0 for a
+# Candidates rank by reaching the goal, then, among those that reach it,
+# by keeping the footprint, then by error. A candidate is {error kind master offset}, kind 0 for a
 # threshold twin and 1 for another size.
 proc better {candidate other} {
   global goal_ps
   foreach a [list $candidate $other] {
     lassign $a error kind
-    lappend scores [list [expr {$error <= $goal_ps ? 0 : 1}] $kind $error]
+    set reach [expr {$error <= $goal_ps}]
+    lappend scores [list [expr {$reach ? 0 : 1}] [expr {$reach ? $kind : 0}] $error]
   }
   lassign $scores mine theirs
   foreach x $mine y $theirs {
