@@ -2,8 +2,9 @@
 Farsund-SBM skew schedule
 ==========================
 
-The clk_core tree is built of LVT buffers (BUFx24 at the root, BUFx12f below
-it) and routed on M5 to M7. Every tree net above the leaves carries a
+The clk_core tree is built of SLVT buffers (BUFx24 at the root, BUFx12f
+below it), behind an SLVT root mux and SLVT clock gates, and routed on M5
+to M7. Every tree net above the leaves carries a
 double-spacing rule at the default width (a double-width rule left Rect
 Only markers that detailed routing could not clear, see the specification,
 section Clock tree and skew schedule). The global router demotes the rule
@@ -27,7 +28,7 @@ came out up to 80 ps from the mean. It would also give the ten macros a
 tree of their own with a different insertion delay. The clock stage
 therefore takes every macro clock pin off the root net before the tree is
 built, and after it works in two steps. Both hang a pin back on the
-register tree through a buffer of its own (a BUFx12f) that sits next to the
+register tree through a buffer of its own (an SLVT BUFx12f) that sits next to the
 driver of the net it taps, so the tapped net sees one more input pin and
 the long wire belongs to the buffer.
 
@@ -53,16 +54,31 @@ scheduled pin at SS from the extracted wires and corrects its tap buffer
 where it is more than 10 ps from intent, leaving the other 10 ps of the
 limit for the next extraction. A threshold twin of the buffer is tried
 first, because the kit draws the twins alike and nothing is routed again.
-An RVT twin comes about 8 ps later and an SLVT twin about 5 ps earlier.
-A candidate may raise the macro pin's slew at SS by 20 ps at most. With
-``SCHEDULE_RESIZE=1``, a pin that no twin brings within the goal takes
-another buffer size (BUFx4f to BUFx24, in any of the three flavours), the
-buffer is legalized with every other cell locked, and its two nets are
-routed again. The flow leaves that off, because the detailed route reads
-the whole design again. In a scratch run on the sixth pass's routed
-database it held 29 GB and had not finished its first pass after 35
-minutes on six threads, and it was stopped there. The timing ECO that follows extracts the wires again and logs each
-pin's offset (``build/flow/reports/5_3_eco.txt``).
+An LVT twin comes about 5 ps later than the SLVT buffer and an RVT twin
+later again. A candidate may raise the macro pin's slew at SS by 20 ps at
+most. A pin that no twin brings within the goal tries the other buffer
+sizes (BUFx4f to BUFx24, in any of the three flavours) and takes the
+candidate nearest its intent. A resized buffer is legalized with every
+other cell locked, and its two nets are routed again, together with the
+nets of the cells beside it in its row, since a new neighbour changes
+their pin access. The same stage gives each logic cell that drives a pin
+over 300 ps of slew at SS the next drive strength, so the detailed route
+runs whenever either kind of cell was resized. The timing ECO that
+follows extracts the wires again and logs each pin's offset
+(``build/flow/reports/5_3_eco.txt``).
+
+Before the scheduled pins, the same stage closes the spread of the
+register clock pins. After routing, the earliest register pins of the
+twelfth full pass lay 58 ps before the mean, on leaves that the leaf
+balance had hung on early taps, while the latest lay 48 ps after it.
+Every leaf whose earliest register sits more than 60 ps before the latest
+register clock pin of the tree steps its leaf buffer, and the buffers
+above it that feed that leaf alone, to slower threshold twins (SLVT to LVT
+to RVT), one swap at a time, while a swap brings the leaf's earliest pin
+nearer and keeps its latest pin no later than the tree's latest. No wire
+changes. Clock gates are not swapped, since their other leaves would move
+with them. Each trimmed leaf is logged in
+``build/flow/reports/5_2_schedule.txt``.
 
 The schedule is read from ``flow/skew_schedule.csv``. That file drives both
 the clock stage and the clock report, so the two cannot disagree.

@@ -601,11 +601,16 @@ Clock tree and skew schedule
 ============================
 
 Both roots have a mux between the functional clock and scan_clk. The tree is
-built of LVT buffers, routed on M5 to M7 with a double-spacing rule at the
+built of SLVT buffers, routed on M5 to M7 with a double-spacing rule at the
 default width. A double-width rule was tried first and left 14,343 Rect Only
 markers on M5 after three detailed routing passes, because the kit makes M2
-to M7 RECTONLY and the wide wires meet narrower via landings. Flops and clock buffers are LVT. SLVT is used only where
-timing repair needs it, to stay under 28% of cells (review R17).
+to M7 RECTONLY and the wide wires meet narrower via landings. Flops are
+LVT. The clock path is SLVT: the two root muxes, the 206 clock gates, the
+tree buffers and the tap buffers of the gate, leaf and schedule
+balances, about 3,600 cells or 2.3% of the design after clock repair. Insertion at SS binds, and an
+LVT tree reached 508.3 ps in the twelfth full pass. Elsewhere SLVT is used
+only where timing repair needs it, and the whole stays under 28% of cells
+(review R17).
 
 Clock pins must see at most 60 ps of slew at TT. Leaves behind clock gates
 with few, scattered registers came out of the tree builder up to 110 um
