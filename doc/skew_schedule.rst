@@ -58,12 +58,12 @@ An LVT twin comes about 5 ps later than the SLVT buffer and an RVT twin
 later again. A candidate may raise the macro pin's slew at SS by 20 ps at
 most. A pin that no twin brings within the goal tries the other buffer
 sizes (BUFx4f to BUFx24, in any of the three flavours) and takes the
-candidate nearest its intent. A resized buffer is legalized with every
-other cell locked, and its two nets are routed again, together with the
-nets of the cells beside it in its row, since a new neighbour changes
-their pin access. The same stage gives each logic cell that drives a pin
-over 300 ps of slew at SS the next drive strength, so the detailed route
-runs whenever either kind of cell was resized. The timing ECO that
+candidate nearest its intent. The same stage gives each logic cell that
+drives a pin over 300 ps of slew at SS the next drive strength. Resized
+cells are legalized with every other cell locked, and the whole design is
+then routed again from its guides, since a route of the resized cells'
+nets alone stopped with DRT-1231 on an untouched register (record
+Thirteenth full pass). The timing ECO that
 follows extracts the wires again and logs each pin's offset
 (``build/flow/reports/5_3_eco.txt``).
 

@@ -10,8 +10,8 @@
 #     no twin brings within the goal gets another buffer size;
 #   - each logic cell that drives a pin over 300 ps of slew at SS takes the
 #     next drive strength.
-# Resized cells are placed again and their nets routed again, which reads
-# the whole design in the detailed router (about 29 GB).
+# Resized cells are placed again with every other cell locked, and the
+# whole design is then routed again from its guides (about 29 GB).
 
 source flow/corners.tcl
 source flow/guards.tcl
@@ -329,59 +329,18 @@ foreach entry $slew_pins {
 }
 schedule_note "slew: [llength $upsized] drivers to a stronger size"
 
-# resized buffers: legal places and new wires
+# resized cells: legal places and new wires
 # Every other cell is locked while the placer makes room, so only the
-# resized buffers move, and only their nets are routed again.
+# resized cells move. The global router then guides their nets again.
 #
-# A resized cell changes the pin access of the cells beside it. In the
-# thirteenth full pass the detailed router stopped in its third iteration,
-# 30 minutes in, with DRT-1231 on the SE pin of a register whose net had
-# not been touched. So the nets of every cell within a site of a resized
-# cell in its row are routed again too, and a route that still stops with
-# DRT-1231 is run again with the named pins' nets routed again as well,
-# twice at most.
-proc destroy_wire {net} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    return 0
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  schedule_note "  routed again: [$net getName]"
-  return 1
-}
-proc row_neighbours {inst} {
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set reach [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
-  set found {}
-  foreach other [$block getInsts] {
-    if {$other eq $inst || [[$other getMaster] isBlock] || [$other getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
-      continue
-    }
-    if {[$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach} {
-      continue
-    }
-    lappend found $other
-  }
-  return $found
-}
-# pins that the last route named in DRT-1231, read from the stage's log
-proc unreachable_pins {log offset} {
-  set handle [open $log]
-  seek $handle $offset
-  set text [read $handle]
-  close $handle
-  set pins {}
-  foreach {match name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $name
-  }
-  return [lsort -unique $pins]
-}
+# Routing only those nets again left the detailed router with about 2,000
+# violations over the whole design after its first two iterations in the
+# thirteenth full pass, and it stopped in the third with DRT-1231 on the SE
+# pin of a register 35 um from the nearest resized cell, whose net had not been
+# touched (twice, once with the resized cells' row neighbours routed again
+# as well). Every signal wire is therefore destroyed and the detailed
+# router routes the whole design again from the guides, as the route stage
+# does; supply nets keep their special wires.
 if {[llength $resized]} {
   global_route -start_incremental
   set locked {}
@@ -395,43 +354,25 @@ if {[llength $resized]} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set nets {}
   foreach inst $resized {
-    foreach cell [concat [list $inst] [row_neighbours $inst]] {
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
-          lappend nets $net
-        }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        schedule_note "  resized cell's net: [$net getName]"
       }
     }
   }
-  set count 0
-  foreach net $nets {
-    incr count [destroy_wire $net]
-  }
-  schedule_note "$count nets of [llength $resized] resized cells and their row neighbours routed again"
   global_route -end_incremental
-  set log [file join [file dirname $results] logs 5_2_schedule.log]
-  for {set attempt 0} {1} {incr attempt} {
-    set offset [file size $log]
-    if {![catch {detailed_route -output_drc $reports/5_2_schedule_drc.rpt -verbose 1} message]} {
-      break
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
     }
-    set pins [unreachable_pins $log $offset]
-    if {$attempt >= 2 || ![string match *DRT-1231* $message] || ![llength $pins]} {
-      utl::error FLW 144 "detailed route of the schedule stage stopped: $message"
-    }
-    foreach name $pins {
-      schedule_note "DRT-1231 on $name"
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
-        utl::error FLW 145 "DRT-1231 names $name, which is not in the database"
-      }
-      destroy_wire [$iterm getNet]
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
   }
+  schedule_note "$count signal nets routed again for [llength $resized] resized cells"
+  detailed_route -output_drc $reports/5_2_schedule_drc.rpt -verbose 1
 }
 schedule_note "[expr {[llength $resized] - [llength $upsized]}] tap buffers resized, routed again: [expr {[llength $resized] > 0}]"
 

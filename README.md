@@ -198,7 +198,7 @@ rumur (Debian package `rumur`).
 | `make tree` | the clock tree of SLVT buffers behind SLVT clock gates and root muxes, and the skew schedule, with clock cells kept off the rail ends at macro halos and every tap buffer on a spot of its own near its tap (`4_2_schedule.odb`) |
 | `make cts` | leaves split from 30 um on and where their wire at M2's resistance would pass 36 ps of clock-pin slew at SS, registers that the tree builder left on trunk nets moved to the nearest leaf of their net, leaf balance (ungated leaves and leaves inside the gated subtrees), scan chains laid again by clock leaf, repair at SS and FF (`4_cts.odb`) |
 | `make grt`, `make route`, `make final` | global route and repair (functional view, then the shift view), detailed route, then (after `make eco`) fill, parasitics and GDS (`6_final.odb`, `6_final.gds`) |
-| `make schedule` | on the extracted routed database: every register leaf whose earliest clock pin sits more than 60 ps before the tree's latest steps its buffers to slower threshold twins (no wire changes); each scheduled macro clock pin more than 10 ps from intent at SS gets the threshold twin or other size of its tap buffer that brings it nearest; every logic cell that drives a pin over 300 ps of slew at SS gets the next drive strength; resized cells are placed with every other cell locked, and their nets and those of their row neighbours are routed again (`5_2_schedule.odb`, figures in `build/flow/reports/5_2_schedule.txt`; document Skew schedule) |
+| `make schedule` | on the extracted routed database: every register leaf whose earliest clock pin sits more than 60 ps before the tree's latest steps its buffers to slower threshold twins (no wire changes); each scheduled macro clock pin more than 10 ps from intent at SS gets the threshold twin or other size of its tap buffer that brings it nearest; every logic cell that drives a pin over 300 ps of slew at SS gets the next drive strength; resized cells are placed with every other cell locked, and the whole design is routed again from its guides (`5_2_schedule.odb`, figures in `build/flow/reports/5_2_schedule.txt`; document Skew schedule) |
 | `make eco` | the timing ECO on the extracted routed database: cells on failing paths move to their threshold twins (RVT for hold, SLVT for setup and for the drivers of nets over 300 ps of slew), which the kit draws alike, so nothing is routed again (`5_3_eco.odb`, figures in `build/flow/reports/5_3_eco.txt`); the final stage reads its database |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF (one session per corner), netlist, SPEF, the SDC of both modes and the skew schedule with achieved offsets at each corner; the small ones are committed in handoff/ and sign-off holds them equal to the built ones |
 | `make signoff` | the flow to GDS and the hand-off views, then `signoff run signoff/farsund_sbm.toml` with every check in both modes, beside `make checks` on the final database with its parasitics; fails if either part fails |
