@@ -314,3 +314,14 @@ standard-cell area in um2 without macros.
        stock markers)
      - 23,617
      - Twelfth full pass
+   * - thirteenth full pass, SLVT clock path, leaf trim
+     - routed database (flow of commit c64c03b to commit 4cb74e9); the
+       routed schedule stage's detailed route has not ended, so no final
+       database, views or sign-off run
+     - +5.4 (global route)
+     - 0
+     - +10.3 (SS), +10.0 (FF), global route
+     - 0
+     - 0 routing violations in the route stage
+     - not measured
+     - Thirteenth full pass

@@ -114,7 +114,8 @@ a failing test.
 
 Every unit is written at full size, and the bench passes its twelve runs.
 The flow has run twelve times from synthesis to the GDS (records First to
-Twelfth full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
+Twelfth full pass); the thirteenth run, with the SLVT clock path, reached
+the routed schedule stage (record Thirteenth full pass). Release 1.0 (commit 31b32ce, document Release 1.0)
 hands off the seventh pass's final database with its views. The RTL of
 commit f4dcd00 mends seven faults found at the ports, commit 2613219 the
 last case of the first of them, and the twelfth pass lays it out in the
@@ -127,14 +128,23 @@ open:
   drivers that the threshold ECO cannot strengthen (pending row
   farsund_sbm:electrical; record Twelfth full pass, section Slew). Since
   commit 97de479 the routed schedule stage gives such drivers the next
-  drive strength and routes their nets again. That stage has not yet
-  given a database: its trial on the twelfth pass's routed database chose
-  10 drivers, and its detailed route was killed for lack of memory beside
-  the sign-off run (record Twelfth full pass, section What is open);
+  drive strength, and since commit 4cb74e9 it then routes the whole
+  design again from its guides. It has not yet given a database: on the
+  thirteenth pass it chose 10 drivers, and its route of their nets alone
+  stopped with DRT-1231 on an untouched register (record Thirteenth full
+  pass);
 - clock insertion, 508.3 ps against 350 ps, with the skew among
   unscheduled sinks at 106.5 ps at SS (limit 80) and two scheduled pins
   more than 20 ps from intent after the routed schedule stage (the
-  project's clock report, pending row clock_insertion);
+  project's clock report, pending row clock_insertion). Since commit
+  c64c03b the clock path is SLVT, and since commit 0056228 the routed
+  schedule stage makes early leaves later by threshold twins. On the
+  thirteenth pass the clock report read 463.1 ps of insertion and 70.2 ps
+  of skew at SS on the clock stage's estimate (531.2 and 91.3 ps on the
+  twelfth), and on the routed database, after the leaf trim, the
+  register clock pins lay between 368.5 and 438.2 ps at SS, with two
+  scheduled pins 20.7 and 26.9 ps late; the final extraction of that
+  pass is still to come (record Thirteenth full pass);
 - clock-gate pins up to 70.0 ps of slew at TT (6 of 206 over 55 ps); the
   ninth pass traced such pins to long wires from the gate balance's tap
   buffers, which was not checked again on this pass, and sign-off does not
