@@ -126,8 +126,11 @@ The detailed route of the resized cells' nets:
        there and stopped the stage (FLW-0144), as it must when it cannot
        read the pin
    * - 4cb74e9
-     - every signal net, from the guides, as the route stage does
-     - started at 19:35; see section What is open
+     - every signal net (149,307), from the guides, as the route stage
+       does
+     - started at 19:35; 46,577 violations after the first iteration at
+       20:11 (46,552 in the route stage); the second iteration was still
+       running when the run was stopped at about 20:30
 
 The register whose SE pin the router could not reach lies at 38.4, 52.8
 um, 35 um from the nearest resized cell (the tag ``g_bank[0]`` tap
@@ -206,8 +209,10 @@ What is open
 
 - The routed schedule stage has not given a database on this pass. Its
   run at commit 4cb74e9, which routes the whole design again from the
-  guides, was started at 19:35 and was stopped with the session before
-  it ended. Its first iterations are in section Routed schedule stage.
+  guides, was started at 19:35 and was stopped at about 20:30, in the
+  second iteration of its detailed route. The route stage needed 1 h 11
+  min for the same work, so the schedule stage takes about 1 h 20 min
+  with it.
 - So the final database, the slew after the upsizing and the threshold
   ECO, the timing, the final clock figures and the whole sign-off run of
   this pass are not known. The figures above are from the clock stage's
